@@ -1,0 +1,484 @@
+Arborg-QPE specification
+========================
+
+Arborg-QPE solves one box-constrained stagewise quadratic program per control
+period by dual Newton iterations. It is hardened as a macro for the IHP SG13G2
+process and runs at 140 MHz. A motion-control chip places four copies side by
+side, one per servo axis group, joined by a load chain and a result chain. The
+host loads each copy's problem over the load chain, the engine solves it, and
+the primal solution returns on the result chain.
+
+The ports, registers and chain protocols are specified in the Arborg-QPE
+interface manual. This manual specifies the computation, the arithmetic,
+the memories, the units, the schedule, the floorplan and the clocking.
+
+Problem
+-------
+
+A problem has N stages (1 to 16). Stage k has a state x(k) of nx entries (1 to
+8) and an input u(k) of nu entries (1 to 4), joined as z(k) = (x(k), u(k)) with
+nz = nx + nu entries. Entry i of z(k) is a state for i < nx and an input for
+i >= nx. Each stage has a diagonal Hessian H(k), a gradient g(k) and bounds
+lo(k) and hi(k), all of nz entries. The dynamics are shared by every stage::
+
+    x(k+1) = A x(k) + B u(k) + c        A: nx x nx, B: nx x nu, c: nx
+
+The engine minimises the sum over stages of 0.5 z'Hz + g'z subject to the
+dynamics and lo <= z <= hi. The initial state is fixed by equal bounds on
+stage 0. [A B] is written Mab, so that Mab(j, i) is A(j, i) for i < nx and
+B(j, i - nx) otherwise.
+
+The coupling constraints k = 1 to N-1 carry the duals lambda(k), nx entries
+each. A full-size problem (N = 16, nx = 8, nu = 4) has 192 primal entries and
+120 duals.
+
+Arithmetic
+----------
+
+Every value is IEEE 754 binary32, and every rounding is round to nearest, ties
+to even. The engine has three operations, each rounded once: the fused
+multiply-add fma(a, b, c) = a * b + c, the divide div(a, b) and the square root
+sqrt(a). A plain product is fma(a, b, -0), a sum a + c is fma(a, 1, c) and a
+difference c - a is fma(a, -1, c). The following rules hold in every unit and
+in the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Rule
+   * - Subnormal operand
+     - An operand whose exponent field is zero is read as a zero of the same
+       sign, in every operation and every comparison.
+   * - Tiny result
+     - The exact result is rounded to a 24-bit significand as though the
+       exponent range were unbounded. If that rounded magnitude is below
+       2^-126, the result is a zero with the sign of the exact result. A value
+       that rounds up to exactly 2^-126 is kept. No subnormal is ever produced.
+   * - Overflow
+     - A rounded magnitude of 2^128 or more gives an infinity with the sign of
+       the exact result.
+   * - NaN
+     - Every NaN result is the quiet NaN 0x7FC00000. The invalid cases are
+       inf * 0 (a flushed subnormal counts as 0), inf - inf in the addition of
+       an FMA, 0/0, inf/inf and the square root of a negative non-zero value.
+   * - Zero sum
+     - When both a * b and c are zeros, the sum is -0 only if both are -0.
+       When non-zero terms cancel exactly, the sum is +0.
+   * - Divide specials
+     - A finite non-zero value divided by zero is an infinity, a zero or finite
+       value divided by an infinity is a zero, and an infinity divided by a
+       finite value is an infinity, each with the exclusive-or of the signs.
+   * - Square root specials
+     - sqrt(-0) is -0 and sqrt(+inf) is +inf.
+   * - Comparison
+     - -0 equals +0, and every comparison with a NaN is false.
+
+The hardware units also flag a non-finite result (an infinity or NaN), which
+sets the sticky bit NONFINITE in STATUS.
+
+Every reduction below is one sequential FMA chain. Its initial accumulator and
+the order of its terms are stated, so the result is the same for any lane
+count and any schedule. Lanes only ever work on independent chains.
+
+Solve
+-----
+
+Setup
+~~~~~
+
+When the start word arrives, the engine copies SIZE, ITER_LIMIT, GRAD_TOL,
+ARMIJO_C and PIVOT_FLOOR into its own registers and checks the problem. The
+problem is invalid, and is not solved, in any of these cases:
+
+- N, nx or nu is out of range,
+- PIVOT_FLOOR is not a positive normal number,
+- GRAD_TOL or ARMIJO_C is an infinity or a NaN,
+- for some k < N and i < nz, H(k, i) is not a positive normal number, g(k, i),
+  lo(k, i) or hi(k, i) is an infinity or a NaN, or lo(k, i) > hi(k, i),
+- an entry of A, B or c within nx and nu is an infinity or a NaN,
+- a load word for this engine was dropped since the previous start word (the
+  stage memories then hold parts of two problems).
+
+Entries beyond N, nx and nu are never read. For a valid problem the engine
+computes hinv(k, i) = div(1, H(k, i)) for every k < N and i < nz. A cold start
+sets every lambda(k, i) to +0. A warm start keeps the duals of the previous
+solve, unless the core has been reset since that solve or SIZE differs from
+that solve's. A warm start then runs as a cold start, and WARM_FALLBACK is set
+in STATUS. A start refused as invalid leaves the duals as they were.
+
+Clip
+~~~~
+
+The clip pass computes the primal solution, the active set, the dual gradient
+and the dual function at a given dual vector lambda. For each stage k = 0 to
+N-1 and entry i = 0 to nz-1::
+
+    q = g(k, i)
+    if k >= 1 and i < nx:  q = fma(lambda(k, i), -1, q)
+    if k <= N-2:           for j = 0 to nx-1:  q = fma(Mab(j, i), lambda(k+1, j), q)
+    v = fma(-hinv(k, i), q, -0)
+    if v < lo(k, i):       z(k, i) = lo(k, i),  active(k, i) = 1
+    else if v > hi(k, i):  z(k, i) = hi(k, i),  active(k, i) = 1
+    else:                  z(k, i) = v,         active(k, i) = 0
+
+A bound is returned as read, that is flushed if it was subnormal. A NaN v
+gives z = NaN with the entry free. The dual gradient of coupling k = 1 to N-1
+is the residual of the dynamics, for i = 0 to nx-1::
+
+    r = c(i)
+    for j = 0 to nx-1:  r = fma(A(i, j), x(k-1, j), r)
+    for j = 0 to nu-1:  r = fma(B(i, j), u(k-1, j), r)
+    r = fma(x(k, i), -1, r)
+    grad(k, i) = r
+
+The dual function value d is summed by stage. For k = 0 to N-1::
+
+    e = -0
+    for i = 0 to nz-1:
+        h = fma(H(k, i), z(k, i), -0)
+        w = fma(0.5, h, g(k, i))
+        e = fma(w, z(k, i), e)
+    if k >= 1:  for i = 0 to nx-1:  e = fma(lambda(k, i), grad(k, i), e)
+    part(k) = e
+
+and then d = -0, and d = fma(part(k), 1, d) for k = 0 to N-1. The gradient
+norm gmax is the largest |grad(k, i)|, +0 when N = 1, and the NaN 0x7FC00000
+if any gradient entry is a NaN.
+
+Newton iteration
+~~~~~~~~~~~~~~~~
+
+The engine runs the clip pass at the starting duals, then checks, in this
+order, before every iteration:
+
+1. An abort command has been received: the outcome is ABORTED.
+2. N = 1, or gmax <= GRAD_TOL: the outcome is CONVERGED. A problem with N = 1
+   therefore returns its clipped z after zero iterations.
+3. ITERATIONS equals ITER_LIMIT: the outcome is ITERATION_LIMIT.
+
+Otherwise it assembles, factors and solves, and searches along the step.
+
+Assembly builds the banded matrix M, the negated dual Hessian, from the inverse
+Hessian with zeros at active entries, P(k, i) = +0 if active(k, i) else
+hinv(k, i). For each coupling k = 1 to N-1, the scaled rows of stage k-1 are::
+
+    W(i, m) = fma(Mab(i, m), P(k-1, m), -0)          i < nx, m < nz
+
+and the lower triangle of the diagonal block, for i = 0 to nx-1 and j = 0 to
+i::
+
+    s = P(k, i) if i == j else -0
+    for m = 0 to nz-1:  s = fma(W(i, m), Mab(j, m), s)
+    D(k)(i, j) = s
+
+For k <= N-2 the block below the diagonal is E(k)(i, j) = fma(-A(i, j),
+P(k, j), -0) for i, j < nx.
+
+The factorisation is block-tridiagonal Cholesky, M = L L'. The diagonal blocks
+of L are lower triangles that hold, in place of each diagonal entry, its
+reciprocal r(j). The blocks below the diagonal overwrite E(k). For k = 1 to
+N-1:
+
+1. If k >= 2, with F = the factored E(k-1), for i >= j::
+
+       s = D(k)(i, j)
+       for m = 0 to nx-1:  s = fma(-F(i, m), F(j, m), s)
+       D(k)(i, j) = s
+
+2. For each column j = 0 to nx-1::
+
+       p = D(k)(j, j)
+       for m = 0 to j-1:  p = fma(-L(j, m), L(j, m), p)
+       if not (p >= PIVOT_FLOOR):  p = PIVOT_FLOOR, and the pivot is counted
+       r(j) = div(1, sqrt(p))
+       for i = j+1 to nx-1:
+           s = D(k)(i, j)
+           for m = 0 to j-1:  s = fma(-L(i, m), L(j, m), s)
+           L(i, j) = fma(s, r(j), -0)
+       if k <= N-2:  for i = 0 to nx-1:
+           s = E(k)(i, j)
+           for m = 0 to j-1:  s = fma(-E(k)(i, m), L(j, m), s)
+           E(k)(i, j) = fma(s, r(j), -0)
+
+Here L(i, m) is the factored entry of D(k), and E(k)(i, m) for m < j is
+already factored. The comparison catches a NaN pivot as well as a small one.
+The square root is taken first and then the divide.
+
+Forward substitution solves L y = grad, for k = 1 to N-1 and j = 0 to nx-1,
+with F the factored E(k-1)::
+
+    s = grad(k, j)
+    if k >= 2:  for m = 0 to nx-1:  s = fma(-F(j, m), y(k-1, m), s)
+    for m = 0 to j-1:  s = fma(-L(j, m), y(k, m), s)
+    y(k, j) = fma(s, r(j), -0)
+
+Back substitution solves L' dl = y, for k = N-1 down to 1 and j = nx-1 down to
+0, with G the factored E(k)::
+
+    s = y(k, j)
+    if k <= N-2:  for m = 0 to nx-1:  s = fma(-G(m, j), dl(k+1, m), s)
+    for m = j+1 to nx-1:  s = fma(-L(m, j), dl(k, m), s)
+    dl(k, j) = fma(s, r(j), -0)
+
+The directional derivative is gdd = -0, then gdd = fma(grad(k, j), dl(k, j),
+gdd) for k = 1 to N-1 and j = 0 to nx-1.
+
+Line search
+~~~~~~~~~~~
+
+The step length alpha starts at 1. For each trial, up to 8:
+
+1. The trial duals are lambda_t(k, i) = fma(alpha, dl(k, i), lambda(k, i)).
+2. The clip pass runs at lambda_t, giving z_t, grad_t, d_t and gmax_t.
+3. The threshold is fma(fma(ARMIJO_C, alpha, -0), gdd, d).
+4. If d_t >= threshold, the trial is accepted: lambda, z, the active set,
+   grad, d and gmax take the trial's values and ITERATIONS is incremented.
+5. Otherwise alpha = fma(alpha, 0.5, -0), and the next trial follows.
+
+If the eighth trial is also rejected, the outcome is LINE_SEARCH_FAILED. The
+engine then runs the clip pass once more at the last accepted duals, so that
+the returned z, gmax and d belong to them. A NaN in d_t or in the threshold
+rejects the trial. An abort command is acted on at the start of the next
+assembly, factorisation, substitution or trial, and the duals stay at the last
+accepted values.
+
+Results
+~~~~~~~
+
+On CONVERGED, ITERATION_LIMIT and LINE_SEARCH_FAILED the engine sends z(k, i)
+for k = 0 to N-1 and i = 0 to nz-1, in that order, and then the status words.
+On ABORTED and INVALID it sends the status words alone. The word formats are
+given in the interface manual.
+
+Reference model
+---------------
+
+The C reference model in model/ follows this section operation by operation.
+It is built on one FMA, one divide and one square-root primitive that flush
+exactly as the hardware does, and it writes the test vectors in tests/cases/.
+It is checked against an independent double-precision solve of the same
+problems.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Module
+     - Function
+     - Planned cells
+   * - qpe_fma_lane
+     - binary32 fused multiply-add, one issue a cycle, 5 cycles from operand
+       register to result register (LANES copies)
+     - 8,000 each
+   * - qpe_divsqrt
+     - divide and square root by digit recurrence, one operation at a time
+     - 2,500
+   * - qpe_clip
+     - clip to bounds, active-set flags for 16 x 12 entries, gradient maximum,
+       Armijo, pivot-floor and validation comparisons
+     - 2,500
+   * - qpe_sequencer, qpe_address_gen
+     - phase control, loop counters, stop tests, status, result sending, one
+       address generator for each memory
+     - 3,000
+   * - qpe_operand_net
+     - memory read registers to lane operand registers, a 16-entry register
+       file for each lane, result write-back
+     - 2,500
+   * - qpe_sram_256x64
+     - address, write-data and read-data registers around one memory macro,
+       clock gates, BIST inputs tied off (7 copies)
+     - 2,500 in all
+   * - qpe_axi_slave, qpe_regs, qpe_load_chain, qpe_result_chain
+     - AXI4-Lite slave, register file, interrupt, chain stages, tag match,
+       result insertion
+     - 3,500
+   * - qpe_clock_gate, qpe_sync
+     - wrappers of the clock-gate cell sg13g2_slgcp_1 and of the two-stage
+       reset synchroniser
+     -
+
+LANES (1 to 3, default 2) is the sizing parameter of arborg_qpe. Clock gates,
+memories and synchronisers are instantiated only through their wrappers.
+
+Memories
+--------
+
+All seven memories are RM_IHPSG13_1P_256x64_c2_bm_bist macros (784.48 x
+118.78 um, one port, one access a cycle, signal pins on the bottom edge). The
+wrapper registers the request at the end of the cycle that presents it, the
+macro is clocked at the end of the next cycle, and the read data register
+captures the macro's output one cycle later. Read data is therefore available
+three cycles after the request. Each read data pin drives the D pin of its
+read register with no logic between them, because the path leaves little time
+after the macro's access (see Timing budgets). A_DLY is tied to 1 and every
+BIST input is tied off. The wrapper's registers are clocked only in cycles
+with an access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Memory
+     - Contents
+     - Values used of 512
+   * - stage0, stage1
+     - A, B, c and the stage data H, g, lo, hi, loaded by the host
+     - 872 of 1,024
+   * - factor0, factor1, factor2
+     - M, factored in place: 15 diagonal blocks of 36 values and 14 blocks
+       below the diagonal of 64 values
+     - 1,436 of 1,536
+   * - dual
+     - lambda, the trial duals, the forward-substitution vector (overwritten
+       by the step) and the gradient
+     - 480 of 512
+   * - primal
+     - z and the inverse Hessian diagonal
+     - 384 of 512
+
+The layout of the stage memories is given in the interface manual, because
+the host writes it.
+
+Clocks, resets and modes
+------------------------
+
+clk (140 MHz, 7.142 ns) runs the engine and the chains. aclk (70 MHz, 14.284
+ns) runs the AXI4-Lite slave and the register file. The chip divides aclk from
+clk, so every aclk rising edge coincides with a clk rising edge, and paths
+between the two domains are timed as ordinary synchronous paths. The chip's
+clock branches to a macro may differ, so the constraints add 0.10 ns of
+inter-clock uncertainty in both directions between clk and aclk, and the chip
+must keep the two pins of each macro within 0.10 ns of each other.
+
+Timing alone does not carry an event across, because one aclk cycle spans two
+clk cycles. An event from clk to aclk (the done event) is a pulse two clk
+cycles long, which covers exactly one aclk edge. A command from aclk to clk
+(abort) is a pulse one aclk cycle long, which the core sees in two clk cycles
+and acts on at its rising edge. The abort register in aclk resets to zero and
+the core's copy of its previous value resets to one, so a reset of either
+domain alone never creates a command. Multi-bit values cross as levels that
+stay constant while they are sampled: the core copies SIZE and the solve
+parameters when it takes a start word, and the register file reads the core's
+status registers, each of which changes on a clk edge.
+
+Every register whose output crosses between the domains has a synchronous
+reset from its own domain's synchronised reset, so that a reset changes a
+crossing signal only at a clock edge. Each reset input is asserted
+asynchronously and released through qpe_sync, two flip-flops in its own clock
+domain. Every clock gate that feeds a synchronously reset register is held
+open while its domain is in reset, and each reset must be held for at least
+four cycles of its clock. The reset of one domain leaves the other running, as
+the interface manual states.
+
+The functional mode is func. The scan shift mode is shift, in which scan_en
+and test_mode are 1 and both clocks run in phase at 25 MHz (40 ns). test_mode
+bypasses the reset synchronisers. The design has eight scan chains, balanced
+to within one flip-flop, with a lockup latch (sg13g2_dllrq_1) wherever a chain
+passes from the clk tree to the aclk tree.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Budget
+     - Derivation
+   * - Memory read path
+     - The macro's output is valid 5.15 to 5.29 ns after its clock at the slow
+       corner, or 5.41 to 5.55 ns with the 5% late derate. Of the 7.142 ns
+       period, the 0.21 ns setup uncertainty and about 0.25 ns of scan
+       flip-flop setup leave about 1.1 to 1.3 ns for the wire to the read
+       register and the clock skew between the macro and the register, which
+       is why no logic may sit on this path and the register is placed within
+       about 100 um of the pin.
+   * - Chain ports
+     - With 2.5 ns outside on each side and the mean clock arrival as
+       reference, the input path to the first register and the output path
+       from the last register each have 7.142 - 2.5 - 0.21 = 4.43 ns, which
+       a register next to its pin uses only in small part. Between two
+       abutted macros the output path of one and the input path of the other
+       meet with no cell between them.
+   * - Chain hold
+     - The minimum input and output delays of the chain ports are -0.15 ns,
+       so that an abutted neighbour whose clock arrives up to 0.15 ns apart
+       still meets hold.
+   * - AXI4-Lite
+     - 7.1 ns outside each way of the 14.284 ns period leaves 6.97 ns inside
+       for each port path, after the uncertainty. No path runs from an input
+       port to an output port.
+   * - Insertion delay
+     - The cap is 2.7 ns and the target 2.4 ns at the slow corner with the 5%
+       late derate. The farthest sink, at the east end of the stage0 channel,
+       lies about 2.6 mm of wire from the clock pin, which costs about 1.3 ns
+       of repeated wire, and the root gates and the leaf buffers take most of
+       the rest.
+   * - Skew
+     - Target 0.4 ns against the 0.6 ns cap, over every sink including the
+       memories' clock pins.
+
+Floorplan
+---------
+
+The core is a rectangle 1.5 times as tall as it is wide, sized for 53%
+utilisation at the first floorplan, counting the standard cells after scan
+replacement and the seven memories over the core area. The memories take
+7 x 784.48 x 118.78 = 0.652 mm2. With about 0.58 mm2 of cells the core area is
+(0.58 + 0.652) / 0.53 = 2.33 mm2, which gives a width w from 1.5 w^2 =
+2.33 mm2, about 1,245 um, and a height of about 1,870 um. The figures of the
+first synthesis and the outline that follows from them are in the run records.
+
+The memories sit in two groups flush with the east core edge, with their pin
+edges facing a horizontal datapath band that spans the full core width across
+the middle of the core. The north group holds, from the band outward, factor0,
+factor1, dual and stage0 in orientation R0, and the south group factor2,
+primal and stage1 in orientation MX, so that every pin edge faces the band.
+Each memory has a channel of at least 80 um on its pin edge for its wrapper
+registers and their wiring. The north group then spans 4 x 118.78 + 3 x 80 =
+715 um and the south group 3 x 118.78 + 2 x 80 = 516 um, the band takes the
+remaining height, about 640 um, and a strip about 460 um wide runs along the
+west edge beside both groups.
+
+The FMA lanes and the operand network spread across the band, facing the
+factor memories' pin edges. The divider and the clip unit sit at the band's
+west end, and the sequencer sits in the west strip just north of the band. The
+AXI4-Lite slave and the register file sit at the north end of the west strip,
+under their pins. North and south pins are placed only above and below the
+west strip, because Metal1 to Metal4 are blocked over the memories, so no
+vertical route can cross them. The chain pins are placed at the band's height
+on Metal3, with each load_in bit at the same offset on the west edge as its
+load_out bit on the east edge, and each result_out bit at the same offset as
+its result_in bit. Each chain stage register sits next to its pins.
+
+Power grid
+----------
+
+Metal1 rails run along the rows. Metal5 straps cross the memories' Metal4
+supply pins (VDD!, VDDARRAY! and VSS!). TopMetal1 straps across the whole core
+are the macro's supply pins. There is no ring, so that instances abut.
+TopMetal2 stays empty for the chip, whose TopMetal2 straps cross the macro's
+TopMetal1 straps at the pitch that the integration notes state; these
+crossings are the feed points of the IR-drop analysis. The static IR-drop
+limit of 3% per rail is shared as 2% inside the macro and 1% in the level
+above it.
+
+Clock structure
+---------------
+
+clk enters on the south edge at the east end of the west strip and runs on an
+upper-metal trunk with a non-default rule to a root at the band's west end,
+where the branches to the lanes, the west strip and every memory channel
+leave. Below the root, one qpe_clock_gate for each unit (lanes, divider, clip
+unit, sequencer, each memory wrapper) stops the unit while it has no work,
+which idle power needs. Register groups inside the units are gated again where
+they hold data for several cycles. The chain stages' data registers are gated
+by their valid bits. The chain valid bits, the register file and the control
+state machine stay on free-running branches. aclk has its own tree, with its
+root delay set so that its mean arrival matches that of clk within 0.15 ns.
