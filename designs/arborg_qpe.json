@@ -1,0 +1,42 @@
+{
+  "top": "arborg_qpe",
+  "files": [
+    "rtl/qpe_clock_gate.sv",
+    "rtl/qpe_sync.sv",
+    "rtl/qpe_sram_256x64.sv",
+    "rtl/qpe_fma_lane.sv",
+    "rtl/qpe_divsqrt.sv",
+    "rtl/qpe_clip.sv",
+    "rtl/qpe_operand_net.sv",
+    "rtl/qpe_address_gen.sv",
+    "rtl/qpe_sequencer.sv",
+    "rtl/qpe_core.sv",
+    "rtl/qpe_axi_slave.sv",
+    "rtl/qpe_regs.sv",
+    "rtl/qpe_load_chain.sv",
+    "rtl/qpe_result_chain.sv",
+    "rtl/arborg_qpe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "aclk", "period_ns": 14.284, "target_ns": 14.284}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "arborg_qpe_tb",
+    "files": ["tb/arborg_qpe_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=idle", "+test=cases"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/qpe_model.c",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/arborg_qpe.func.sdc"]},
+  "goal": {"figure": "iteration_cycle_margin", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,45 @@
+include = "signoff/arborg_pair.limits.toml"
+design = "designs/arborg_pair.json"
+
+[files]
+synth = "build/arborg_pair/synth.v"
+def = "build/arborg_pair/final.def"
+gds = "build/arborg_pair/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/arborg_pair.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arborg_pair.shift.sdc"]
+
+[[macro]]
+name = "arborg_qpe"
+lef = "build/arborg_qpe/views/arborg_qpe.lef"
+gds = "build/arborg_qpe/final.gds"
+lib = { slow = "build/arborg_qpe/views/arborg_qpe_slow.lib", typical = "build/arborg_qpe/views/arborg_qpe_typ.lib", fast = "build/arborg_qpe/views/arborg_qpe_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched inside each engine by the macro's flow"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "board resets, asserted asynchronously and released through qpe_sync inside each engine"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets directly"
+
+[power]
+workload = "test=pair"

@@ -1,0 +1,39 @@
+include = "signoff/arborg_qpe.limits.toml"
+design = "designs/arborg_qpe.json"
+
+[files]
+synth = "build/arborg_qpe/synth.v"
+def = "build/arborg_qpe/final.def"
+gds = "build/arborg_qpe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/arborg_qpe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arborg_qpe.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "board resets, asserted asynchronously and released through qpe_sync in their own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets directly"
+
+[power]
+workload = "test=workload"
