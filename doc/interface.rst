@@ -202,7 +202,8 @@ always have priority, and the engine's own words leave in order.
 
 The primal words are sent for the outcomes CONVERGED, ITERATION_LIMIT and
 LINE_SEARCH_FAILED. For ABORTED and INVALID only the status words 0xF0 to 0xF6
-are sent. DONE in IRQ_STATUS is set when word 0xF6 has been placed, and the
+are sent. After an abort, gmax and d are those of the last accepted duals.
+After INVALID, both words are +0. DONE in IRQ_STATUS is set when word 0xF6 has been placed, and the
 engine is idle from the next cycle.
 
 Registers
@@ -268,8 +269,8 @@ next start.
      - TRIALS
      - R
      - 0
-     - [15:0] line-search trials in the solve, [19:16] trials in the last line
-       search
+     - [15:0] line-search trials in the solve, saturating, [19:16] trials in
+       the last line search
    * - 0x24
      - PIVOT_FLAGS
      - R
@@ -338,7 +339,7 @@ BUSY is 1 from the cycle after the start word is taken until the last result
 word has been placed. When a start word is taken, OUTCOME, NONFINITE,
 WARM_FALLBACK, PIVOT_REPLACED, WORDS, ITERATIONS, TRIALS, PIVOT_FLAGS,
 SOLVE_CYCLES and ITER_CYCLES return to zero. INCOMPLETE is loaded from DROPPED,
-and DROPPED is cleared. WORDS counts the words written to the stage memories
+and DROPPED is cleared. A refused start leaves WARM_FALLBACK at zero. WORDS counts the words written to the stage memories
 since the last start word, saturating at 2047. NONFINITE is set by any
 infinity or NaN that an arithmetic unit produces during the solve.
 

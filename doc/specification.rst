@@ -104,8 +104,9 @@ problem is invalid, and is not solved, in any of these cases:
 Entries beyond N, nx and nu are never read. For a valid problem the engine
 computes hinv(k, i) = div(1, H(k, i)) for every k < N and i < nz. A cold start
 sets every lambda(k, i) to +0. A warm start keeps the duals of the previous
-solve, unless the core has been reset since that solve or SIZE differs from
-that solve's. A warm start then runs as a cold start, and WARM_FALLBACK is set
+solve, unless no solve has run since the core was last reset or SIZE
+differs from that solve's. An aborted solve counts, with the duals it last
+accepted. A warm start then runs as a cold start, and WARM_FALLBACK is set
 in STATUS. A start refused as invalid leaves the duals as they were.
 
 Clip
