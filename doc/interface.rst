@@ -209,7 +209,8 @@ engine is idle from the next cycle.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. A read of any other address
+Addresses are byte addresses of 32-bit registers, decoded from address bits
+[11:2]. A read of any other address
 returns zero with SLVERR, and a write to it has no effect and returns SLVERR.
 The core copies SIZE, ITER_LIMIT, GRAD_TOL, ARMIJO_C and PIVOT_FLOOR when it
 takes a start word, so they may be written at any time and take effect at the
@@ -347,9 +348,10 @@ AXI4-Lite slave
 ---------------
 
 The slave holds one write and one read at a time. AWREADY is high while no
-write address is held, and WREADY while no write data is held. When both are
-held, the write takes effect at that clock edge, and BVALID rises in the next
-cycle and stays high until BREADY. Address and data of the next write are
+write address is held, and WREADY while no write data is held. The write takes
+effect at the first edge at which both are held, one edge after the later of
+the two handshakes, and BVALID rises in the next cycle and stays high until
+BREADY. Address and data of the next write are
 accepted after the response handshake. ARREADY is high while no read is
 pending. A read returns the register's value at the edge of its address
 handshake, with RVALID in the next cycle, held until RREADY. Each WSTRB bit

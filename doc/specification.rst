@@ -346,6 +346,100 @@ with an access.
 The layout of the stage memories is given in the interface manual, because
 the host writes it.
 
+Interfaces and register file
+----------------------------
+
+The load chain (qpe_load_chain) has two register stages. The input stage is
+placed beside the west pins and the output stage beside the east pins, with
+only wire between them, so a word crosses the macro in one cycle and leaves two
+cycles after it arrived. Each stage keeps its valid bit on the free-running
+clock and its data and tag registers behind a clock gate. The gate opens for a
+valid word and for the empty cycle after one, in which the input stage loads
+zeros, so an empty cycle leaves with zero data and tag whatever the neighbour
+drove. The tag compare reads only the input stage. A valid word whose
+tag[11:10] equals engine_id is registered once more as load_valid, load_addr
+and load_data, and reaches the core in the cycle in which it leaves on
+load_out. The core alone decides whether the word is used or dropped.
+
+The result chain (qpe_result_chain) has the same two stages, with the input
+stage beside the east pins and the output stage beside the west pins. The
+output stage takes the incoming word whenever the input stage holds one. When
+the input stage is empty and the core presents a word (result_valid), the
+output stage takes that word with the tag {engine_id, result_index}, and
+result_taken is asserted in the same cycle so that the core moves to its next
+word at that edge. A passing word therefore always goes first.
+
+Every chain register, valid, data and tag alike, is reset asynchronously by
+the synchronised core reset, and every chain clock gate is held open while that
+reset is asserted. The reset synchroniser releases after E1, the input stages
+load first at E2 and the output stages at E3, which gives the first transfers
+that the interface manual lists under Resets.
+
+The AXI4-Lite slave (qpe_axi_slave) has one holding register for the write
+address and one for the write data and strobes. AWREADY, WREADY and ARREADY
+are registers loaded from the next state of the slave, so that no output
+depends on an input in the same cycle. A ready is low while its holding
+register is full or a response of its kind is pending. When both write holding
+registers are full, the register file is written at the next edge and the
+response is loaded. A read loads RDATA and RRESP from the register file's read
+multiplexer at the edge of the address handshake, so a read and a write at the
+same edge return the value from before the write. Every slave register is
+reset asynchronously by the synchronised aresetn, which keeps every ready and
+valid low during reset. The readies are first loaded at E2, so the first
+handshake completes at E3. Only OKAY and SLVERR are returned, so bit 0 of
+BRESP and RRESP is tied to 0.
+
+The register file (qpe_regs) runs on aclk without a clock gate. Any register
+number above that of CONFIG returns SLVERR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Registers
+     - Storage
+     - Reset
+   * - SIZE, ITER_LIMIT, GRAD_TOL, ARMIJO_C, PIVOT_FLOOR
+     - defined fields only
+     - synchronous
+   * - CTRL.ABORT
+     - abort_pulse
+     - synchronous
+   * - IRQ_ENABLE, IRQ_STATUS, irq
+     - one bit each
+     - asynchronous
+   * - STATUS, ITERATIONS, TRIALS, PIVOT_FLAGS, SOLVE_CYCLES, ITER_CYCLES
+     - core registers, read directly
+     - core reset
+   * - CONFIG
+     - constants LANES and FMA_LATENCY
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Crossing signal
+     - Direction
+     - Form
+   * - size_n, size_nx, size_nu, iter_limit, grad_tol, armijo_c, pivot_floor
+     - aclk to clk
+     - level, copied by the core when it takes a start word
+   * - abort_pulse
+     - aclk to clk
+     - pulse of one aclk cycle
+   * - status, iterations, trials, pivot_flags, solve_cycles, iter_cycles
+     - clk to aclk
+     - level, sampled at a read address handshake
+   * - done_event
+     - clk to aclk
+     - pulse of two clk cycles
+
+A write of 1 to CTRL[0] with WSTRB[0] sets abort_pulse at the write edge, and
+it falls at the next aclk edge. irq is a register of its own, loaded with the
+next values of DONE and IRQ_ENABLE, so it follows them without delay and
+changes only at aclk edges and when aresetn is asserted.
+
 Clocks, resets and modes
 ------------------------
 
