@@ -1,6 +1,7 @@
 {
   "top": "arborg_pair",
   "files": [
+    "rtl/qpe_core_pkg.sv",
     "rtl/qpe_clock_gate.sv",
     "rtl/qpe_sync.sv",
     "rtl/qpe_sram_256x64.sv",

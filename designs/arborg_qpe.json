@@ -1,6 +1,7 @@
 {
   "top": "arborg_qpe",
   "files": [
+    "rtl/qpe_core_pkg.sv",
     "rtl/qpe_clock_gate.sv",
     "rtl/qpe_sync.sv",
     "rtl/qpe_sram_256x64.sv",
@@ -19,24 +20,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "aclk", "period_ns": 14.284, "target_ns": 14.284}
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "aclk",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "arborg_qpe_tb",
-    "files": ["tb/arborg_qpe_tb.sv"],
+    "files": [
+      "tb/arborg_qpe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=cases"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=cases"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/qpe_model.c",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/arborg_qpe.func.sdc"]},
-  "goal": {"figure": "iteration_cycle_margin", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/arborg_qpe.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "iteration_cycle_margin",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

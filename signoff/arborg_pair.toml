@@ -43,3 +43,43 @@ reason = "test_mode bypasses the reset synchronizers so that scan controls the r
 
 [power]
 workload = "test=pair"
+
+# ports that the specification's limits leave out
+[[timing.port]]
+name = "*clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*rst*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "load_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "s_axi*"
+modes = ["shift"]
+input_ns = [0.0, 7.1]
+output_ns = [0.0, 7.1]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "irq*"
+modes = ["shift"]
+output_ns = [0.0, 7.1]
+driver = "sg13g2_buf_2"
+load_ff = 30

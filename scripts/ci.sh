@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# every check of a landing; each step's log is kept in build/ci
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# a sign-off run passes only with its verdict line and a zero exit
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.out" 2>&1
+  local status=$?
+  cat "$log.out"
+  [ $status -eq 0 ] || return 1
+  tail -n 1 "$log.out" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+# reference model and generated vectors
+step model-primitives make model-check
+step cases-up-to-date bash -c 'make cases && git diff --exit-code --stat -- tests/cases'
+
+# unit testbenches
+step unit-fma bash tests/unit/fma/run.sh
+step unit-divsqrt bash tests/unit/divsqrt/run.sh
+step unit-interfaces bash tests/unit/interfaces/run.sh all elaborate
+
+# testbench on the RTL, both levels
+step signoff-arborg_qpe signoff_step "$logs/signoff-arborg_qpe" signoff/arborg_qpe.toml --only lock,design,bench,mutants
+step signoff-arborg_pair signoff_step "$logs/signoff-arborg_pair" signoff/arborg_pair.toml --only lock,design,bench
+
+# flow through global placement, then equivalence
+step flow make ci-flow
+step eqcheck make eqcheck
+
+# constraints and taps before routing
+step early-arborg_qpe signoff_step "$logs/early-arborg_qpe" signoff/arborg_qpe.toml --early build/arborg_qpe/placed.def
+step netlist-arborg_pair make netlist DESIGN=arborg_pair
+step early-arborg_pair signoff_step "$logs/early-arborg_pair" signoff/arborg_pair.toml --early build/arborg_pair/synth.v
+
+if [ $failed -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
