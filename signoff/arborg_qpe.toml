@@ -50,7 +50,11 @@ name = "*clk"
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "*rst*"
+name = "rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "aresetn"
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
