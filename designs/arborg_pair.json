@@ -47,6 +47,7 @@
   "bench": {
     "top": "arborg_pair_tb",
     "files": [
+      "tb/arborg_tb_pkg.sv",
       "tb/arborg_pair_tb.sv"
     ],
     "inc": [],
@@ -55,7 +56,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=pair"
+      "+test=dual",
+      "+test=swap"
     ]
   },
   "spec": "doc/specification.rst",
@@ -66,7 +68,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/pair/config.mk",
+    "config": null,
     "sdc": [
       "constraints/arborg_pair.func.sdc"
     ]

@@ -46,6 +46,7 @@
   "bench": {
     "top": "arborg_qpe_tb",
     "files": [
+      "tb/arborg_tb_pkg.sv",
       "tb/arborg_qpe_tb.sv"
     ],
     "inc": [],
@@ -56,7 +57,13 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=cases"
+      "+test=cases",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=chains",
+      "+test=abort",
+      "+test=irq",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,7 +42,7 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets directly"
 
 [power]
-workload = "test=pair"
+workload = "test=dual"
 
 # ports that the specification's limits leave out
 [[timing.port]]
