@@ -1,5 +1,5 @@
 module arborg_pair #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        aclk,

@@ -41,7 +41,7 @@ workload = "test=workload"
 # ports that the specification's limits leave out
 [[timing.port]]
 name = "engine_id*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 2.5]
 driver = "sg13g2_buf_2"
 
