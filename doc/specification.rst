@@ -267,45 +267,67 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 24 46 15 15
 
    * - Module
      - Function
      - Planned cells
+     - First synthesis
    * - qpe_fma_lane
      - binary32 fused multiply-add, one issue a cycle, 5 cycles from operand
        register to result register (LANES copies)
      - 8,000 each
+     - 7,822
    * - qpe_divsqrt
      - divide and square root by digit recurrence, one operation at a time
      - 2,500
+     - 1,534
    * - qpe_clip
      - clip to bounds, active-set flags for 16 x 12 entries, gradient maximum,
        Armijo, pivot-floor and validation comparisons
      - 2,500
+     - 3,285
    * - qpe_sequencer, qpe_address_gen
      - phase control, loop counters, stop tests, status, result sending, one
        address generator for each memory
      - 3,000
+     - 9,109
    * - qpe_operand_net
      - memory read registers to lane operand registers, a 16-entry register
        file for each lane, result write-back
      - 2,500
+     - 9,778
    * - qpe_sram_256x64
      - address, write-data and read-data registers around one memory macro,
        clock gates, BIST inputs tied off (7 copies)
      - 2,500 in all
+     - 1,190 in all
    * - qpe_axi_slave, qpe_regs, qpe_load_chain, qpe_result_chain
      - AXI4-Lite slave, register file, interrupt, chain stages, tag match,
        result insertion
      - 3,500
-   * - qpe_clock_gate, qpe_sync
+     - 1,648
+   * - qpe_clock_gate, qpe_sync, glue
      - wrappers of the clock-gate cell sg13g2_slgcp_1 and of the two-stage
-       reset synchroniser
+       reset synchroniser, and the logic between units
      -
+     - 454
 
-LANES (1 to 3, default 2) is the sizing parameter of arborg_qpe. Clock gates,
-memories and synchronisers are instantiated only through their wrappers.
+The last column counts cells by unit at the first synthesis with LANES = 1,
+in a pass that keeps every module (34,820 cells). The flat netlist that the
+flow lays out has 33,689 cells, 5,587 of them registers.
+
+LANES (1 to 3) is the sizing parameter of arborg_qpe, and it is set to the
+count whose cell total comes nearest the plan's 32,000. The engine core with
+its lanes counts 31,257 cells at one lane, 48,575 at two and 67,852 at three,
+and the interfaces add about 1,650, so LANES = 1. One lane meets the
+throughput requirement, with 34,538 cycles for a full-size iteration against
+the 36,000 allowed. The operand network, the sequencer and the address
+generators are larger than planned, because the two read ports of each
+16-entry register file and the bundle logic outgrew their estimates, so the
+engine's planned size is corrected to 34,000 cells.
+Clock gates, memories and synchronisers are instantiated only through their
+wrappers.
 
 Memories
 --------
@@ -345,6 +367,220 @@ with an access.
 
 The layout of the stage memories is given in the interface manual, because
 the host writes it.
+
+Engine core
+-----------
+
+The engine core issues one bundle per cycle. A bundle is one operation for up
+to LANES lanes, and each lane works on its own chain: a row of a block, or an
+entry of a stage vector. Lane l of a bundle whose group starts at row f uses,
+for every memory operand and destination, the value address
+base + stride * (f + l). A stride of zero broadcasts one value to every lane.
+Operands come from a memory, from the lane's own 16-entry register file, from
+a constant or scalar register, from the divider result, or from the broadcast
+register, which holds one lane result for the next column's pivot.
+
+Issue pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Action
+   * - g-2
+     - The sequencer generates the bundle from its loop counters.
+   * - g-1
+     - The address generator resolves the word and half of every lane.
+   * - g
+     - The issue check passes the lanes that fit. Memory requests are
+       presented.
+   * - g+3
+     - The read registers hold the words. The operand network selects each
+       lane's value.
+   * - g+4
+     - Operands reach the lanes, the clip unit or the divider.
+   * - g+5+5
+     - FMA results (g+5+FMA_LATENCY) are written to the register file, with
+       write-through, and to the write-back registers.
+   * - g+6
+     - Results of compare operations and checked moves from the clip unit.
+   * - g+6+L
+     - Results of the divider, whose latency L is 15.
+
+A lane joins the issue when all of these hold:
+
+- its source and destination registers are free in the per-lane scoreboard,
+- its write-back slot is free,
+- every memory word it reads matches the word already chosen for that memory
+  in this cycle,
+- no write is reserved in the read cycle of those memories,
+- the write slot of the shared write bus is free.
+
+Lanes that do not fit issue in a later cycle. Moves without a check run
+through the lanes as a * 1 - 0, so that every lane result has the FMA latency.
+Read-after-write through memory is ordered by fences. A fence on the first
+bundle of a step holds it until no write to the named memories is pending.
+Register, broadcast, scalar and divider hazards are held by scoreboards.
+
+Memory map
+~~~~~~~~~~
+
+Values are 32-bit. Word w holds values 2w and 2w+1. Here cb(j) is 0, 8, 16,
+22, 28, 32, 36 and 38 for j = 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Memory
+     - Contents
+     - Values
+   * - stage0
+     - A, B, c and the even stages, as loaded
+     - layout of the interface manual
+   * - stage1
+     - odd stages, as loaded
+     - layout of the interface manual
+   * - stage1
+     - A and B transposed, written at setup
+     - A(i, j) at 8j + i, B(i, j) at 64 + 8j + i
+   * - factor (k mod 3)
+     - E(k), factored in place
+     - 64 floor((k-1)/3) + 8j + i
+   * - factor ((k+1) mod 3)
+     - D(k) lower triangle by column, rows from 2 floor(j/2), L(k) in
+       place with r(j) on the diagonal, for k up to 12
+     - 320 + 40 floor((k-1)/3) + cb(j) + i - 2 floor(j/2)
+   * - primal
+     - D(k) as above, for k = 13 to 15
+     - 384 + 40 (k - 13) + cb(j) + i - 2 floor(j/2)
+   * - primal
+     - z and hinv
+     - z at 12k + i, hinv at 192 + 12k + i
+   * - dual
+     - two dual buffers, accepted and trial
+     - 128 b + 8k + i, with b the buffer number
+   * - dual
+     - y, overwritten by dl during back substitution
+     - 256 + 8k + j
+   * - dual
+     - dual gradient
+     - 384 + 8k + i
+   * - factor0
+     - w(k, i) = fma(0.5, H z, g) during a clip pass
+     - 12k + i
+
+The dual buffer that does not hold the accepted duals is scratch until it
+receives the trial duals. During assembly it holds W(i, m) at 8m + i. During
+the factorisation it holds copies of the factored E at 8m + i and of the
+factored D at 64 + cb(j) + i - 2 floor(j/2), which serve as broadcast
+operands. The active set (16 x 12 flags) is held in the clip unit.
+
+Schedule
+~~~~~~~~
+
+A solve starts with setup:
+
+- the transposed copy of A and B, with their checks (96 cycles),
+- the checks of c, g, lo and hi (about 300 cycles),
+- hinv by 192 divides (3,028 cycles at full size),
+- for a cold start, the zeroing of the duals,
+- the first clip pass.
+
+Every iteration then runs the phases below in order, one block k = 1 to N-1
+at a time where a block is named. The figures are cycles of one full-size
+iteration with one trial, measured by the core's own testbench on the
+workload case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Phase
+     - Work
+     - LANES 1
+     - LANES 2
+     - LANES 3
+   * - Assembly: W, D(k) in passes of columns whose chains fit the
+       register file, E(k)
+     - per block
+     - 9,352
+     - 5,139
+     - 5,991
+   * - Update of D(k) and of the y chains with the factored E(k-1), for
+       k >= 2
+     - per block
+     - 5,544
+     - 2,996
+     - 3,542
+   * - Columns, as described below
+     - per column
+     - 9,981
+     - 6,825
+     - 9,281
+   * - Back substitution in lane 0, with the first trial duals
+       (alpha = 1) written as each dl is found
+     - per block
+     - 4,368
+     - 4,368
+     - 4,353
+   * - Trial clip pass: q, v, clip, h and w, with the directional
+       derivative chain riding along the first trial
+     - per stage
+     - 3,051
+     - 1,711
+     - 2,079
+   * - Trial clip pass: dual gradient, two couplings at a time
+     - per pair
+     - 1,578
+     - 822
+     - 998
+   * - Trial clip pass: dual function, in chains of seven stages in lane 0
+     - per batch
+     - 611
+     - 611
+     - 612
+   * - Armijo threshold and decision
+     -
+     - 55
+     - 55
+     - 55
+   * - Total (ITER_CYCLES)
+     -
+     - 34,538
+     - 22,525
+     - 26,909
+   * - Limit, 12,000 + 24,000 / LANES
+     -
+     - 36,000
+     - 24,000
+     - 20,000
+
+Each column j of block k runs these steps:
+
+#. The last term of the pivot chain, from the broadcast register.
+#. The square root, with the pivot floor applied to its operand.
+#. The last term of the other D rows, then of the E rows and the y row. The
+   forward substitution rides in the factorisation as this extra row.
+#. The initial moves of column j+1.
+#. The divide.
+#. The terms of column j+1 except its last, while the divide runs.
+#. The scaling by r(j). The y row comes first. The broadcast register captures
+   L(j+1, j), the results are copied into the dual scratch buffer, and r(j) is
+   written in place of the diagonal.
+
+The critical path of a column is one FMA latency, the square root, the divide
+and one more FMA latency, about 50 cycles. Later trials halve alpha and write
+the trial duals in a separate phase before their clip pass. ITER_CYCLES ends
+when the accept decision is taken, about 30 cycles after the trial's clip
+pass, and word 0xF6 carries SOLVE_CYCLES as it stood when the word was first
+presented to the result chain.
+
+Three lanes miss their limit. One memory word holds two values, so a group of
+three rows spans two words and most bundles issue over two cycles. LANES = 3
+would need a memory layout that feeds the third lane from another memory.
 
 Interfaces and register file
 ----------------------------
@@ -525,10 +761,11 @@ Floorplan
 The core is a rectangle 1.5 times as tall as it is wide, sized for 53%
 utilisation at the first floorplan, counting the standard cells after scan
 replacement and the seven memories over the core area. The memories take
-7 x 784.48 x 118.78 = 0.652 mm2. With about 0.58 mm2 of cells the core area is
-(0.58 + 0.652) / 0.53 = 2.33 mm2, which gives a width w from 1.5 w^2 =
-2.33 mm2, about 1,245 um, and a height of about 1,870 um. The figures of the
-first synthesis and the outline that follows from them are in the run records.
+7 x 784.48 x 118.78 = 0.652 mm2, and the first synthesis gave 0.630 mm2 of
+cells after scan replacement. The core area is therefore (0.630 + 0.652) /
+0.53 = 2.420 mm2, and 1.5 w^2 = 2.420 mm2 gives a core of 1,270.08 x 1,905.12
+um (rounded to the placement grid). The first placed run records these
+figures.
 
 The memories sit in two groups flush with the east core edge, with their pin
 edges facing a horizontal datapath band that spans the full core width across
@@ -538,7 +775,7 @@ primal and stage1 in orientation MX, so that every pin edge faces the band.
 Each memory has a channel of at least 80 um on its pin edge for its wrapper
 registers and their wiring. The north group then spans 4 x 118.78 + 3 x 80 =
 715 um and the south group 3 x 118.78 + 2 x 80 = 516 um, the band takes the
-remaining height, about 640 um, and a strip about 460 um wide runs along the
+remaining height, about 674 um, and a strip about 486 um wide runs along the
 west edge beside both groups.
 
 The FMA lanes and the operand network spread across the band, facing the
