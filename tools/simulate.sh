@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # four-state event-driven simulation of a testbench
-# usage: tools/simulate.sh TOP SEED FILE... [library:FILE ...] [+plusarg ...]
+# usage: tools/simulate.sh TOP SEED FILE... [library:FILE] [define:NAME] [parameter:NAME=VALUE] [+plusarg ...]
 # a library file contributes only the modules that the design uses (cell models)
 set -euo pipefail
 top=$1
@@ -10,6 +10,8 @@ arguments=()
 for argument in "$@"; do
   case "$argument" in
     library:*) arguments+=(-v "${argument#library:}") ;;
+    define:*) arguments+=("-D${argument#define:}") ;;
+    parameter:*) arguments+=("-G${argument#parameter:}") ;;
     *) arguments+=("$argument") ;;
   esac
 done
