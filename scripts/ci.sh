@@ -43,6 +43,7 @@ step cases-up-to-date bash -c 'make cases && git diff --exit-code --stat -- test
 step unit-fma bash tests/unit/fma/run.sh
 step unit-divsqrt bash tests/unit/divsqrt/run.sh
 step unit-interfaces bash tests/unit/interfaces/run.sh all elaborate
+step unit-core bash tests/unit/core/run.sh verilator 1
 
 # testbench on the RTL, both levels
 step signoff-arborg_qpe signoff_step "$logs/signoff-arborg_qpe" signoff/arborg_qpe.toml --only lock,design,bench,mutants

@@ -1,5 +1,5 @@
 #!/bin/sh
-# core testbench against the model's vectors: run.sh [verilator|poppy] [lanes] [case ...]
+# core testbench against the model's vectors: run.sh [verilator|event] [lanes] [case ...]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 simulator=${1:-verilator}
@@ -22,8 +22,8 @@ case $simulator in
       || { tail -30 "$work/build.log"; exit 1; }
     run() { "$work/obj/Vtb_core" +cases=$root/tests/cases "$@"; }
     ;;
-  poppy)
-    run() { poppy sim -DFUNCTIONAL -GLANES=$lanes --top tb_core $models $sources +cases=$root/tests/cases "$@"; }
+  event)
+    run() { "$root/tools/simulate.sh" tb_core 1 define:FUNCTIONAL parameter:LANES=$lanes $models $sources +cases=$root/tests/cases "$@"; }
     ;;
   *)
     echo "unknown simulator $simulator"
