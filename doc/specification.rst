@@ -368,6 +368,60 @@ with an access.
 The layout of the stage memories is given in the interface manual, because
 the host writes it.
 
+FMA lane
+--------
+
+qpe_fma_lane takes a, b and c into its operand registers when in_valid is
+high, and its result register holds fma(a, b, c) five cycles later. A new
+operation can start every cycle. The pipeline is split so that no stage holds
+both a wide adder and a wide shifter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - 1
+     - Decode with input flushing, the special cases (NaN, invalid, infinity,
+       the sign of a zero sum), the 24 x 24 product, the exponent difference,
+       and the alignment of c into a 74-bit field with a sticky bit. The
+       alignment shifter runs beside the multiplier.
+   * - 2
+     - Three 74-bit adders in parallel (the sum, c - p and p - c with the
+       sticky borrow) and the choice of magnitude and sign.
+   * - 3
+     - Leading-zero count and the exact-zero flag.
+   * - 4
+     - Normalising shift, round and sticky bits, and the exponent less the
+       count.
+   * - 5
+     - Round to nearest even, overflow to infinity, flushing below 2^-126
+       after rounding, the NaN and infinity results and the non-finite flag.
+
+Data registers load only when the valid bit of the rank before them is set,
+so an idle lane does not toggle. Only the valid bits are reset. The
+LATENCY parameter adds delay ranks after stage 5 for 6 or 7 cycles, which
+synthesis may retime. Alone, the lane synthesised to 6,710 cells with +1.58
+ns of slow-corner slack in its worst stage.
+
+Divide and square root
+----------------------
+
+qpe_divsqrt keeps a non-redundant remainder scaled by 2^25 and retires two
+result bits a cycle with two restoring steps, which share one datapath for
+both operations. For a square root the subtrahend is 2Q + 2^(1-j), decoded
+from the step counter, and for a divide it is the divisor. The operands are
+captured when start is taken, one setup cycle classifies the special
+operands, 13 step cycles give 26 bits, and a last cycle rounds to nearest
+even with an unbounded exponent, flushes below 2^-126 and overflows to
+infinity at 2^128. Every operation, special operands included, takes 15
+cycles, so the sequencer's schedule is fixed. busy is low again in the cycle
+of done, so the divide that follows a square root can start without a gap.
+An exact tie cannot arise in a binary32 divide or square root, so the
+round-to-even term is never decisive. The unit synthesised alone to about
+1,400 cells.
+
 Engine core
 -----------
 
@@ -776,7 +830,10 @@ Each memory has a channel of at least 80 um on its pin edge for its wrapper
 registers and their wiring. The north group then spans 4 x 118.78 + 3 x 80 =
 715 um and the south group 3 x 118.78 + 2 x 80 = 516 um, the band takes the
 remaining height, about 674 um, and a strip about 486 um wide runs along the
-west edge beside both groups.
+west edge beside both groups. The band covers 1,270 x 674 um = 0.856 mm2. The
+units planned for it (the lane, the operand network, the divider and the clip
+unit) hold about 64% of the cells, or about 0.40 mm2, which puts the band near
+47% density if they all stay in it.
 
 The FMA lanes and the operand network spread across the band, facing the
 factor memories' pin edges. The divider and the clip unit sit at the band's
