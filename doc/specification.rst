@@ -318,7 +318,7 @@ in a pass that keeps every module (34,820 cells). The flat netlist that the
 flow lays out has 33,689 cells, 5,587 of them registers.
 
 LANES (1 to 3) is the sizing parameter of arborg_qpe, and it is set to the
-count whose cell total comes nearest the plan's 32,000. The engine core with
+count whose cell total comes nearest the planned 32,000. The engine core with
 its lanes counts 31,257 cells at one lane, 48,575 at two and 67,852 at three,
 and the interfaces add about 1,650, so LANES = 1. One lane meets the
 throughput requirement, with 34,538 cycles for a full-size iteration against

@@ -2,7 +2,7 @@ Sizing the lane count
 =====================
 
 The first synthesis counted cells by unit at each lane count, to set LANES to
-the value nearest the plan's 32,000 cells. The counts come from synthesis with
+the value nearest the planned 32,000 cells. The counts come from synthesis with
 every module kept (slow corner, technology LEF, speed goal), on the engine
 core with its lanes, and the cycle figures from the core's own testbench on
 the workload case (full size, one trial).
