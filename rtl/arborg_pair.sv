@@ -1,6 +1,4 @@
-module arborg_pair #(
-  parameter int LANES = 1
-) (
+module arborg_pair (
   input  logic        clk,
   input  logic        aclk,
   input  logic        rst_n,
@@ -68,9 +66,7 @@ module arborg_pair #(
   logic        result_link_valid;
 
   // west engine
-  arborg_qpe #(
-    .LANES(LANES)
-  ) u_engine0 (
+  arborg_qpe u_engine0 (
     .clk(clk),
     .aclk(aclk),
     .rst_n(rst_n),
@@ -113,9 +109,7 @@ module arborg_pair #(
   );
 
   // east engine
-  arborg_qpe #(
-    .LANES(LANES)
-  ) u_engine1 (
+  arborg_qpe u_engine1 (
     .clk(clk),
     .aclk(aclk),
     .rst_n(rst_n),
