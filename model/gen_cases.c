@@ -659,6 +659,83 @@ static void iteration_limit_case(void)
     expect(test, 0, result->outcome == QPE_ITERATION_LIMIT && result->iterations == 1, "limit not reached");
 }
 
+/* one stage with every entry fixed by equal bounds, so that z is exactly the bound */
+
+static void fixed_stage_problem(struct problem_data *problem, int nz, const double *h, const double *g,
+                                const double *z)
+{
+    memset(problem, 0, sizeof *problem);
+    problem->n = 1;
+    problem->nx = 1;
+    problem->nu = nz - 1;
+    default_parameters(problem);
+    problem->a[0][0] = bits(0.5);
+    for (int j = 0; j < nz - 1; j++)
+        problem->b[0][j] = bits(0.25);
+    for (int i = 0; i < nz; i++) {
+        problem->h[0][i] = bits(h[i]);
+        problem->g[0][i] = bits(g[i]);
+        problem->lo[0][i] = problem->hi[0][i] = bits(z[i]);
+    }
+}
+
+static void dual_sum_case(void)
+{
+    enum { PROBLEMS = 3 };
+    struct test_case *test = start_case("dual_sum_specials",
+        "one stage whose d chain cancels to 1 or 2 product LSBs, or overflows, meets inf - inf and carries the NaN", PROBLEMS);
+    const double ulp = 1.0 / 8388608.0;
+    struct problem_data problem;
+    const struct qpe_result *result;
+
+    /* w(0) z(0) = -(1 + 2^-22) against w(1) z(1) = (1 + 2^-23)^2 leaves 2^-46 */
+    fixed_stage_problem(&problem, 2, (const double[]){1.0, 1.0}, (const double[]){-(1.5 + 2.0 * ulp), 0.5 + ulp / 2.0},
+                        (const double[]){1.0, 1.0 + ulp});
+    result = run_problem(test, 0, &problem);
+    expect(test, 0, result->outcome == QPE_CONVERGED && result->dual == bits(ulp * ulp), "d is not 2^-46");
+
+    /* (1 + 2^-23)(1 + 2^-22) - (1 + 3 2^-23) leaves 2^-45 */
+    fixed_stage_problem(&problem, 2, (const double[]){1.0, 1.0}, (const double[]){-(1.5 + 3.0 * ulp), 0.5},
+                        (const double[]){1.0, 1.0 + 2.0 * ulp});
+    result = run_problem(test, 1, &problem);
+    expect(test, 1, result->outcome == QPE_CONVERGED && result->dual == bits(ulp * ulp * 2.0), "d is not 2^-45");
+
+    /* w(0) z(0) overflows to -inf and H(1) z(1) to +inf, so w(1) = 0.5 * inf + 0, the second term is
+       inf - inf and the third adds a finite product to the NaN */
+    fixed_stage_problem(&problem, 3, (const double[]){1e-20, 2.0, 1.0}, (const double[]){-3e38, 0.0, 0.0},
+                        (const double[]){1e20, 3e38, 1.0});
+    result = run_problem(test, 2, &problem);
+    expect(test, 2, result->outcome == QPE_CONVERGED && result->dual == QPE_NAN
+           && (result->status & QPE_STATUS_NONFINITE), "d is not the quiet NaN");
+}
+
+static void active_set_case(void)
+{
+    struct test_case *test = start_case("long_horizon_clipped",
+        "twelve stages with tight bounds, a longer horizon than the other random cases", 1);
+    struct problem_data problem;
+
+    random_problem(&problem, 12, 3, 2, TIGHT);
+    const struct qpe_result *result = run_problem(test, 0, &problem);
+    expect(test, 0, result->outcome == QPE_CONVERGED && result->iterations >= 2, "not converged");
+}
+
+static void invalid_hessian_case(void)
+{
+    enum { PROBLEMS = 2 };
+    struct test_case *test = start_case("invalid_hessian",
+        "an H entry that is a NaN or +inf, whose inverse the divider still forms", PROBLEMS);
+    struct problem_data problem;
+
+    random_problem(&problem, 3, 2, 1, WIDE);
+    problem.h[1][2] = QPE_NAN;
+    expect(test, 0, run_problem(test, 0, &problem)->outcome == QPE_INVALID, "NaN H accepted");
+
+    random_problem(&problem, 3, 2, 1, WIDE);
+    problem.h[2][0] = QPE_INF;
+    expect(test, 1, run_problem(test, 1, &problem)->outcome == QPE_INVALID, "infinite H accepted");
+}
+
 /* table of cases */
 
 static const char *outcome_name(int outcome)
@@ -726,6 +803,9 @@ int main(int argc, char **argv)
     line_search_case();
     iteration_limit_case();
     invalid_sequence_case();
+    dual_sum_case();
+    invalid_hessian_case();
+    active_set_case();
 
     write_readme();
     return 0;

@@ -87,3 +87,19 @@ modes = ["shift"]
 output_ns = [0.0, 7.1]
 driver = "sg13g2_buf_2"
 load_ff = 30
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "qpe_operand_net"
+text = ["record3.memory[port] < 3'(MEMORIES) ?"]
+reason = "the sequencer names only memories 0 to 6 (the MEMORY_ constants and the stage, diagonal and lower memory functions, which return 0 to 6), so the zero arm for memory 7 is never selected"
+
+[[coverage.exclude]]
+module = "qpe_operand_net"
+text = ["default: value = 32'h0000_0000;"]
+reason = "the sequencer selects only the constants 0 to 11 of qpe_core_pkg, so codes 12 to 15 never occur"
+
+[[coverage.exclude]]
+module = "qpe_sequencer"
+text = ["generated.fence = group == 5'd0 ? diagonal_fence : 7'h00;"]
+reason = "with LANES = 1 the last-row step of a column starts at group scale_first_group, which is then always 1, so group 0 never occurs"

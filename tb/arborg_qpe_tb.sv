@@ -175,6 +175,7 @@ module arborg_qpe_tb;
   bit aclk_edge_history [8];
   bit axi_reset_history [8];
   int core_high_edges = 0;
+  int release_edges = 3;
   bit checking_on = 1'b0;
 
   longint last_start_slot = 0;
@@ -255,7 +256,7 @@ module arborg_qpe_tb;
     end else begin
       core_high_edges = 0;
     end
-    accept_history[here] = core_high_edges >= 3;
+    accept_history[here] = core_high_edges >= release_edges;
     aclk_edge_history[here] = aclk_edge_next;
     axi_reset_history[here] = aresetn !== 1'b1;
 
@@ -397,6 +398,12 @@ module arborg_qpe_tb;
     rst_n = 1'b1;
   endtask
 
+  task automatic set_test_mode(bit level);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    test_mode = level;
+  endtask
+
   task automatic set_axi_reset(bit level, bit after_aclk_edge);
     do begin
       @(posedge clk);
@@ -500,6 +507,61 @@ module arborg_qpe_tb;
     value = s_axi_rdata;
     response = s_axi_rresp;
     next_aclk_slot();
+  endtask
+
+  // address and data handshakes in different aclk cycles; the address bus is changed once AWVALID falls
+  task automatic axi_write_split(input logic [11:0] address, input logic [31:0] value, input bit address_first,
+                                 input int gap, output logic [1:0] response);
+    int waited;
+    axi_acquire();
+    next_aclk_slot();
+    s_axi_bready <= 1'b1;
+    if (address_first) begin
+      s_axi_awaddr <= address;
+      s_axi_awvalid <= 1'b1;
+    end else begin
+      s_axi_wdata <= value;
+      s_axi_wstrb <= 4'hF;
+      s_axi_wvalid <= 1'b1;
+    end
+    check(s_axi_awready === 1'b1 && s_axi_wready === 1'b1, $sformatf("split write to %h: slave not ready", address));
+    next_aclk_slot();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_awaddr <= ~address;
+    s_axi_wdata <= ~value;
+    for (int i = 0; i < gap; i++) begin
+      check(s_axi_bvalid === 1'b0, $sformatf("split write to %h answered before both halves", address));
+      check(address_first ? (s_axi_awready === 1'b0 && s_axi_wready === 1'b1)
+                          : (s_axi_awready === 1'b1 && s_axi_wready === 1'b0),
+            $sformatf("split write to %h: AWREADY %b, WREADY %b with one half held", address, s_axi_awready,
+                      s_axi_wready));
+      next_aclk_slot();
+    end
+    if (address_first) begin
+      s_axi_wdata <= value;
+      s_axi_wstrb <= 4'hF;
+      s_axi_wvalid <= 1'b1;
+    end else begin
+      s_axi_awaddr <= address;
+      s_axi_awvalid <= 1'b1;
+    end
+    next_aclk_slot();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_awaddr <= ~address;
+    s_axi_wdata <= ~value;
+    check(s_axi_bvalid === 1'b0, $sformatf("split write to %h: BVALID before the write took effect", address));
+    next_aclk_slot();
+    waited = 0;
+    while (s_axi_bvalid !== 1'b1 && waited < 8) begin
+      next_aclk_slot();
+      waited++;
+    end
+    check(waited == 0, $sformatf("split write to %h: BVALID %0d cycles late", address, waited));
+    response = s_axi_bresp;
+    next_aclk_slot();
+    axi_busy = 1'b0;
   endtask
 
   initial begin
@@ -939,6 +1001,7 @@ module arborg_qpe_tb;
 
   // idle: the engine waits for a problem with the clocks running
   localparam int IDLE_CYCLES = 5000;
+  localparam int LONG_IDLE_CYCLES = 66000;
 
   task automatic test_idle();
     qpe_problem problems [$];
@@ -948,7 +1011,7 @@ module arborg_qpe_tb;
     int rises;
 
     read_case_checked("n1", problems);
-    scenarios_planned = 2;
+    scenarios_planned = 3;
     power_on_reset();
     write_problem_regs(problems[0]);
     write_reg(REG_IRQ_ENABLE, 32'h1);
@@ -970,6 +1033,15 @@ module arborg_qpe_tb;
 
     foreach (problems[k]) solve_problem(problems[k], {"after idle ", problems[k].name}, seen);
     scenario_done("solve after idle");
+
+    // the iteration timer keeps counting while idle and carries into its upper half
+    rises = irq_rises;
+    wait_slots(LONG_IDLE_CYCLES);
+    check(own_index.size() == 0 && irq_rises == rises, "result words or irq during the long idle period");
+    expect_reg(REG_STATUS, expected_status(problems[0]), ~STATUS_WORDS, "after the long idle period");
+    expect_reg(REG_ITER_CYCLES, 32'h0, '1, "after the long idle period");
+    foreach (problems[k]) solve_problem(problems[k], {"after a long idle period ", problems[k].name}, seen);
+    scenario_done("solve after a long idle period");
   endtask
 
   // every small case against its vectors
@@ -1027,7 +1099,7 @@ module arborg_qpe_tb;
 
     read_case_checked("small", small_problems);
     read_case_checked("n1", other_problems);
-    scenarios_planned = 6;
+    scenarios_planned = 7;
     problem = first_cold(small_problems);
     if (problem == null || other_problems.size() == 0) begin
       fail("reset_core needs a cold small problem and n1");
@@ -1162,6 +1234,43 @@ module arborg_qpe_tb;
     load_fill_percent = 0;
     result_fill_percent = 0;
     scenario_done("solve after the four-cycle reset");
+
+    // test_mode bypasses the synchroniser, so the word at E0 is already taken and passed
+    next_slot();
+    set_test_mode(1'b1);
+    hold_core_reset(4);
+    release_edges = 1;
+    push_load(engine_id, 10'h030, 64'h0202_0303_0404_0505);
+    push_load(other_engine(), 10'h031, 64'h0606_0707_0808_0909);
+    push_result(other_engine(), 8'h41, 32'h3C3C_0001);
+    push_result(other_engine(), 8'h42, 32'h3C3C_0002);
+    next_slot();
+    check(core_high_edges == 1 && load_history[int'(slot % 8)].tag == {engine_id, 10'h030},
+          "bench misplaced the words around E0 in test mode");
+    wait_slots(20);
+    read_reg(REG_STATUS, value);
+    check(value === 32'h0001_0000, $sformatf("STATUS %h after a word at E0 in test mode, expected WORDS 1", value));
+
+    // the same bypass lets the slave's readies rise at E0
+    axi_acquire();
+    set_axi_reset(1'b0, 1'b1);
+    wait_slots(8);
+    set_axi_reset(1'b1, 1'b1);
+    next_aclk_slot();
+    check(s_axi_awready === 1'b0 && s_axi_arready === 1'b0, "test mode: a ready is high before E0");
+    next_aclk_slot();
+    check(s_axi_awready === 1'b1 && s_axi_wready === 1'b1 && s_axi_arready === 1'b1,
+          "test mode: the readies did not rise at E0 after aresetn");
+    axi_busy = 1'b0;
+    write_reg(REG_IRQ_ENABLE, 32'h1);
+    set_test_mode(1'b0);
+    wait_slots(4);
+    release_edges = 3;
+    write_problem_regs(problem);
+    send_problem(problem);
+    collect_solve({problem.name, " after a reset in test mode"}, solve_timeout, seen);
+    finish_solve({problem.name, " after a reset in test mode"}, problem.expected, seen);
+    scenario_done("core reset in test mode");
   endtask
 
   // requests presented from the release on complete their first handshake at E3
@@ -1347,6 +1456,37 @@ module arborg_qpe_tb;
     read_reg(REG_STATUS, value);
     axi_write(REG_STATUS, ~value, 4'hF, response);
     expect_reg(REG_STATUS, value, '1, "write to STATUS");
+
+    // each byte lane of the other parameter registers alone
+    axi_write(REG_SIZE, 32'hFFFF_FF03, 4'b0001, response);
+    expect_reg(REG_SIZE, {problem.regs[0][31:8], 8'h03}, '1, "SIZE byte 0");
+    axi_write(REG_SIZE, 32'hFFFF_07FF, 4'b0010, response);
+    expect_reg(REG_SIZE, {problem.regs[0][31:16], 8'h07, 8'h03}, '1, "SIZE byte 1");
+    axi_write(REG_SIZE, 32'hFF02_FFFF, 4'b0100, response);
+    expect_reg(REG_SIZE, {problem.regs[0][31:24], 8'h02, 8'h07, 8'h03}, '1, "SIZE byte 2");
+    axi_write(REG_ITER_LIMIT, 32'hFFFF_1234, 4'b0010, response);
+    expect_reg(REG_ITER_LIMIT, {16'h0, 8'h12, problem.regs[1][7:0]}, '1, "ITER_LIMIT byte 1");
+    axi_write(REG_ITER_LIMIT, 32'hFFFF_5678, 4'b1101, response);
+    expect_reg(REG_ITER_LIMIT, 32'h0000_1278, '1, "ITER_LIMIT byte 0");
+    axi_write(REG_ARMIJO_C, 32'h1122_3344, 4'b1010, response);
+    expect_reg(REG_ARMIJO_C, {8'h11, problem.regs[3][23:16], 8'h33, problem.regs[3][7:0]}, '1, "ARMIJO_C strobes");
+    axi_write(REG_PIVOT_FLOOR, 32'h5566_7788, 4'b0101, response);
+    expect_reg(REG_PIVOT_FLOOR, {problem.regs[4][31:24], 8'h66, problem.regs[4][15:8], 8'h88}, '1,
+               "PIVOT_FLOOR strobes");
+    axi_write(REG_IRQ_ENABLE, 32'h0, 4'b1110, response);
+    expect_reg(REG_IRQ_ENABLE, 32'h1, '1, "IRQ_ENABLE without byte 0");
+
+    // address and data in separate handshakes, in both orders
+    axi_write_split(REG_GRAD_TOL, 32'h3F00_0001, 1'b1, 2, response);
+    check(response === RESP_OKAY, "address-first write not answered OKAY");
+    expect_reg(REG_GRAD_TOL, 32'h3F00_0001, '1, "address-first write");
+    axi_write_split(REG_ARMIJO_C, 32'h3E00_0002, 1'b0, 3, response);
+    check(response === RESP_OKAY, "data-first write not answered OKAY");
+    expect_reg(REG_ARMIJO_C, 32'h3E00_0002, '1, "data-first write");
+    expect_reg(REG_GRAD_TOL, 32'h3F00_0001, '1, "data-first write to another register");
+    axi_write_split(12'h040, 32'h1, 1'b1, 1, response);
+    check(response === RESP_SLVERR, $sformatf("address-first write to 040 answered %b", response));
+    write_problem_regs(problem);
 
     // read of a register at the edge where a write to it takes effect
     axi_acquire();
@@ -1546,6 +1686,8 @@ module arborg_qpe_tb;
     longint early;
     longint late;
     longint delay;
+    longint start;
+    longint repeat_delay;
     real fractions [7];
     bit parities [7];
     real low;
@@ -1557,7 +1699,7 @@ module arborg_qpe_tb;
 
     read_case_checked("iteration_limit", limit_problems);
     read_case_checked("line_search_fail", search_problems);
-    scenarios_planned = 6;
+    scenarios_planned = 8;
     if (limit_problems.size() == 0 || search_problems.size() == 0) return;
     problem = limit_problems[0];
     search = search_problems[0];
@@ -1587,6 +1729,27 @@ module arborg_qpe_tb;
       abort_and_restart($sformatf("abort %0d", i), problem, delay, parities[i], probe, reference, accepted, trials);
     end
     scenario_done("aborts across an iteration");
+
+    // the only iteration accepts its first trial, so a trial counted before an abort was also accepted
+    check(reference.value(INDEX_TRIALS) == 32'h0001_0001 && reference.value(INDEX_ITERATIONS) == 1,
+          "iteration_limit vectors do not accept the first trial of one iteration");
+    write_reg(REG_ITER_LIMIT, problem.regs[1]);
+    for (int point = 0; point < 12; point++) begin
+      string label;
+      qpe_words aborted;
+      label = $sformatf("abort late in the iteration %0d", point);
+      delay = early + longint'((0.66 + 0.02 * real'(point)) * real'(late - early));
+      send_start_aligned(1'b0, point[0]);
+      abort_at(last_start_slot + delay);
+      collect_solve(label, solve_timeout, aborted);
+      accepted = check_aborted(label, aborted, probe, reference, 1);
+      trials = aborted.value(INDEX_TRIALS);
+      check(trials === {12'd0, 4'(accepted), 16'(accepted)},
+            $sformatf("%s: TRIALS %h after %0d accepted iterations", label, trials, accepted));
+      check_solve(label, null, aborted, 1'b1, 1'b1);
+      solves_checked++;
+    end
+    scenario_done("aborts before and after the first trial");
 
     // abort inside a failing line search, found by bisection on the trial count
     solve_problem(search, {search.name, " reference"}, search_reference);
@@ -1670,7 +1833,31 @@ module arborg_qpe_tb;
     send_start(1'b0);
     collect_solve("solve after two aborts", solve_timeout, seen);
     finish_solve("solve after two aborts", problem.expected, seen);
+    repeat_delay = last_word_delay(seen);
     scenario_done("two aborts in one solve");
+
+    // a start word in the first idle cycle opens a solve that an abort still stops
+    send_start(1'b0);
+    start = last_start_slot;
+    fork
+      collect_solve("solve before a start in the first idle cycle", solve_timeout, seen);
+      begin
+        wait_until_slot(start + repeat_delay - 3);
+        push_load(engine_id, START_ADDRESS, 64'h0);
+      end
+    join
+    check(seen.size() > 0 && last_start_slot == seen.slot[seen.size() - 1] - 2,
+          $sformatf("start word in slot %0d, last result word in slot %0d, so not in the first idle cycle",
+                    last_start_slot, seen.size() > 0 ? seen.slot[seen.size() - 1] : 0));
+    // the next solve is already running, so its registers are read after the abort
+    check_solve("solve before a start in the first idle cycle", problem.expected, seen, 1'b0, 1'b1);
+    solves_checked++;
+    abort_at(slot);
+    collect_solve("abort after a start in the first idle cycle", solve_timeout, seen);
+    accepted = check_aborted("abort after a start in the first idle cycle", seen, probe, reference, 1);
+    check_solve("abort after a start in the first idle cycle", null, seen, 1'b1, 1'b1);
+    solves_checked++;
+    scenario_done("start word in the first idle cycle");
   endtask
 
   // done event and interrupt clear
@@ -1795,7 +1982,7 @@ module arborg_qpe_tb;
     read_case_checked("small", small_problems);
     read_case_checked("clipped_coupling", clipped_problems);
     read_case_checked("n1", other_problems);
-    scenarios_planned = 5;
+    scenarios_planned = 6;
     first = first_cold(small_problems);
     second = (small_problems.size() > 1 && !small_problems[1].warm()) ? small_problems[1] :
              (other_problems.size() > 0 ? other_problems[0] : null);
@@ -1852,6 +2039,20 @@ module arborg_qpe_tb;
     collect_solve("start right after the last word", solve_timeout, reference);
     finish_solve("start right after the last word", first.expected, reference);
     scenario_done("start word right after the last data word");
+
+    // parameters written during a solve wait for the next start word
+    send_start(1'b0);
+    write_reg(REG_SIZE, 32'h0004_0810);
+    write_reg(REG_ITER_LIMIT, 32'h0000_0001);
+    write_reg(REG_GRAD_TOL, 32'h7F00_0000);
+    write_reg(REG_ARMIJO_C, 32'h4000_0000);
+    write_reg(REG_PIVOT_FLOOR, 32'h3F80_0000);
+    check(own_index.size() == 0, "parameters were not all written before the first result word");
+    collect_solve("register writes during a solve", solve_timeout, seen);
+    finish_solve("register writes during a solve", first.expected, seen);
+    check(seen.value(INDEX_ITERATIONS) > 1, "register writes during a solve: too few iterations to tell ITER_LIMIT");
+    write_problem_regs(first);
+    scenario_done("register writes during a solve");
 
     // abort, then aresetn alone during the next solve: no false abort
     send_start(1'b0);
@@ -1999,7 +2200,7 @@ module arborg_qpe_tb;
     if (test_name == "cases") begin
       names = '{"small", "n1", "zero_h", "nan_input", "floor_zero", "clipped_coupling", "g_zero_cold",
                 "nonfinite_clip", "warm_after_size_change", "line_search_fail", "iteration_limit",
-                "invalid_checks"};
+                "invalid_checks", "dual_sum_specials", "invalid_hessian", "long_horizon_clipped"};
       test_cases(names);
       finish_run();
     end

@@ -1,0 +1,226 @@
+Testbench strengthening against mutants and coverage
+=====================================================
+
+The self-checking testbench of arborg_qpe was extended so that it catches
+more mutants of the RTL and reaches more of its code. Neither the RTL nor the
+mutant draw was changed. Every figure below comes from a sign-off run named
+in the table, with LANES = 1.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Command
+   * - Mutants before, seeds 1 to 3
+     - ``signoff run signoff/arborg_qpe.toml --only mutants -j 4 [--seed N]``
+       into build/signoff/ver_mutants, ver_mutants_s2 and ver_mutants_s3
+   * - Coverage before
+     - ``--only coverage -j 4`` into build/signoff/ver_coverage
+   * - Bench before and after
+     - ``--only bench`` into build/signoff/ver_bench_before and
+       ver_bench_final
+   * - Coverage after
+     - ``--only coverage -j 4`` into build/signoff/ver_coverage_final
+   * - Mutants after, seeds 1 to 3
+     - into build/signoff/ver_mutants_after, ver_mutants_after_s2 and
+       ver_mutants_after_s3
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants caught, seed 1 (all, control)
+     - 28 of 30, 15 of 20
+     - 30 of 30, 16 of 20
+   * - Mutants caught, seed 2 (all, control)
+     - 26 of 30, 15 of 20
+     - 27 of 30, 17 of 20
+   * - Mutants caught, seed 3 (all, control)
+     - 25 of 30, 15 of 20
+     - 26 of 30, 16 of 20
+   * - Line coverage
+     - 98.94 % (2328 of 2353)
+     - 99.49 % (2340 of 2352)
+   * - Branch coverage
+     - 97.24 % (915 of 941)
+     - 98.83 % (925 of 936)
+   * - Simulation time of the nine runs
+     - 4.7 s
+     - 5.0 s
+
+Seed 3 failed its bar of 26 before the change (25 of 30). The simulation time
+varies with the machine's load, and an earlier run of the same bench
+(build/signoff/ver_bench) took 8.6 s.
+
+New checks
+----------
+
+The model's generator writes three new vector cases, which the cases run
+solves. dual_sum_specials holds one-stage problems whose bounds fix z, so that
+the dual function value d is known exactly: two cancel in the FMA to one and
+two product LSBs (2^-46 and 2^-45), and one overflows, so that an FMA takes
+an infinite operand, forms inf - inf and then adds a finite product to the
+NaN. invalid_hessian gives H entries of NaN and +inf, whose inverse the
+divider forms before the problem is refused. long_horizon_clipped is a
+random cold problem of twelve stages with tight bounds.
+
+The other checks are directed:
+
+- reset_axi writes each byte lane of SIZE, ITER_LIMIT, ARMIJO_C, PIVOT_FLOOR
+  and IRQ_ENABLE alone, and writes with the address and data handshakes in
+  different cycles, in both orders, changing the other bus once its valid has
+  fallen.
+- review writes all five solve parameters with other values right after a
+  start word and expects the solve of the vectors.
+- abort aborts twelve more times late in the only iteration of
+  iteration_limit and requires TRIALS to equal ITERATIONS in both fields. It
+  also places a start word in the first idle cycle after a solve and requires
+  an abort to stop the solve that follows.
+- reset_core raises test_mode around a core reset and an AXI4-Lite reset, and
+  expects the word at E0 to be taken and the readies to rise at E0.
+- idle waits 66,000 more cycles, so that the iteration timer carries into its
+  upper half.
+
+Each directed check was seen to fail once. The split write, the TRIALS rule,
+the first-idle start and the AXI4-Lite bypass failed on drawn mutants (seed 2
+numbers 92 and 93, seed 1 number 102, seed 3 number 8). The byte-lane, test
+mode and parameter-copy checks failed on a scratch copy of the RTL in
+build/ver/badrtl, in which the SIZE byte 1 strobe was ignored, qpe_sync
+ignored test_mode and the sequencer copied ITER_LIMIT in every cycle.
+
+Survivors
+---------
+
+These mutants still survive. Each is argued from the RTL, because no proof
+finished within the tool's minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mutant
+     - Reason
+   * - seed 1, 94
+     - group is 0 whenever the phase is START. Every phase end, reset and
+       hand-over into RESULT clears it, so skipping the clear on an invalid
+       start changes nothing.
+   * - seed 1, 95
+     - Removes the broadcast read interlock. The only broadcast writer is the
+       column scaling step, and no bench run saw a stale value (the interlock
+       line is reached). An input that makes it matter was not found, so this
+       is a weakness left open rather than a proof.
+   * - seed 1, 104
+     - limit is copied in every idle cycle instead of only at the start word.
+       It is read only in PHASE_ITERATE, and its last copy is always the one
+       at the start word.
+   * - seed 1, 111
+     - s4_valid of the lane keeps its value through a core reset. The stale
+       result is written once at the lane's first use in the next solve, to
+       a destination that the solve writes again before reading it. Only a
+       reset landing on a non-quiet non-finite or gradient result could show
+       it, and no test aims at that cycle.
+   * - seed 2, 2
+     - send_status keeps its value through a core reset. The next result
+       phase loads it before result_valid rises, and nothing else reads it.
+   * - seed 2, 16
+     - read_chosen no longer waits for joined. A memory request still needs
+       a joined lane, and the wrapper's address register loads only with a
+       request.
+   * - seed 2, 30
+     - Bit 4 of send_block stuck at 0 only changes the value after the last
+       block of N = 16, when send_status is already set and the primal
+       address is no longer read.
+   * - seed 2, 94 and seed 3, 97
+     - The clock gate of factor2 stays open. The wrapper's registers are
+       enabled by request or by their own gates, so only power changes.
+   * - seed 2, 103
+     - final_outcome loses bit 0 while the back substitution starts. Every
+       path into PHASE_RESULT sets final_outcome again before it is read.
+   * - seed 2, 111
+     - column_groups_now bit 3 is set only for column 0 with nx = 8 at
+       LANES = 1, and the step that reads it never runs for column 0.
+   * - seed 3, 10
+     - The clock gate of stage0 opens whenever the core is out of reset
+       instead of only during it. Power only.
+   * - seed 3, 12
+     - The read register of stage1 loads in every cycle. The operand network
+       takes its value only three cycles after a read request.
+   * - seed 3, 91
+     - purpose is set to TRIAL during the trial-dual phase instead of at its
+       end. It is first read in the clip pass that follows.
+   * - seed 3, 93
+     - The divider's result register also loads at intermediate steps. Its
+       readers wait for quotient_count, which expires after the rounding
+       step.
+   * - seed 3, 100
+     - block is left at 16 instead of 0 when the factorisation ends, and
+       PHASE_BACK_START loads n - 1 into it at once.
+   * - seed 3, 26
+     - Reserves a primal write slot for every issue, which only adds stalls.
+       The documents fix no cycle count tighter than the ITER_CYCLES limit,
+       which the workload still meets.
+   * - seed 3, 27
+     - The active flag of stage 5, entry 2 is never written. None of the
+       cases clips that entry, and problems that pin it made the model's line
+       search fail, so no case was added.
+
+Uncovered code
+--------------
+
+Three exclusions were added to signoff/arborg_qpe.toml, each with its
+reason: the operand network's arms for memory 7 and for constant codes 12 to
+15, and the last-row fence for group 0, which LANES = 1 never reaches. Four
+more points cannot be reached either, but an exclusion matches by source
+text, and their text also stands on reachable lines, so they stay counted as
+uncovered:
+
+- qpe_sequencer.sv:923 and 950, assembly branches whose condition
+  contradicts lower_rows, which selects the step they sit in,
+- qpe_sequencer.sv:1801, the default of the phase case, which lists all 26
+  phases,
+- qpe_sequencer.sv:1905, the result phase with neither sending set nor
+  sending starting, because the phase is left at the edge that clears
+  sending.
+
+The points below are reachable but not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Code
+     - Reason
+   * - qpe_address_gen.sv:237
+     - A broadcast writer waiting for an earlier broadcast. The LANES = 1
+       schedule never issues two in that window.
+   * - qpe_clip.sv:196 and 214
+     - A NaN gradient magnitude and a NaN trial d. Both need gradients that
+       overflow during the line search, and no case was written for them.
+   * - qpe_fma_lane.sv:108
+     - An infinite addend with a finite product. In the new cases the
+       infinite addend always meets an infinite product or a NaN.
+   * - qpe_sequencer.sv:2022, 2035, 2044
+     - Saturation of PIVOT_FLAGS, the iteration timer and TRIALS, which needs
+       65,535 replaced pivots or trials, or 2^32 cycles.
+
+Open points
+-----------
+
+The interface manual says that an address other than a register's returns
+SLVERR, and also that registers are decoded from address bits [11:2]. The
+bench reads 0x00A as SIZE, which follows the second statement and the
+specification's rule that only register numbers above CONFIG return SLVERR.
+
+The double-precision check of the model passes dual_sum_specials problem 2
+only because its comparisons with a NaN d are false. Its d is checked
+exactly by the model's own expectation in the generator instead.
