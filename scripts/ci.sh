@@ -46,7 +46,7 @@ step unit-interfaces bash tests/unit/interfaces/run.sh all elaborate
 step unit-core bash tests/unit/core/run.sh verilator 1
 
 # testbench on the RTL, both levels
-step signoff-arborg_qpe signoff_step "$logs/signoff-arborg_qpe" signoff/arborg_qpe.toml --only lock,design,bench,mutants
+step signoff-arborg_qpe signoff_step "$logs/signoff-arborg_qpe" signoff/arborg_qpe.toml --only lock,design,bench,mutants,coverage
 step signoff-arborg_pair signoff_step "$logs/signoff-arborg_pair" signoff/arborg_pair.toml --only lock,design,bench
 
 # flow through global placement, then equivalence
