@@ -6,6 +6,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_NAME := RM_IHPSG13_1P_256x64_c2_bm_bist
 SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST_LIB := $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 # synthesis
@@ -35,6 +37,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(abspath $(BUILD)/orfs) OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) \
   NUM_CORES=$(NUM_CORES) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
+# The router's own clock repair runs as the hook after detailed routing.
+export POST_DETAIL_ROUTE_TCL := $(abspath tools/hooks/route_clock.tcl)
+
 define run_pnr
 	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit $(1)
 endef
@@ -53,7 +58,7 @@ endef
 # inputs in in/.
 EQCHECK_BUDGET_S ?= 3000
 
-define run_eqcheck
+define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH_EXE) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
 	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
