@@ -27,18 +27,32 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/config.mk flow/floorplan.mk flow/o
   flow/make_tracks.tcl flow/fastroute.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_replace.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl flow/pdn_check.tcl)
-PLACE_KEY := $(call key,$(PDN_KEY),flow/place.mk)
+PLACE_KEY := $(call key,$(PDN_KEY),flow/place.mk flow/scan_stitch.tcl)
 PLACE_CHECK_KEY := $(call key,$(PLACE_KEY),flow/place_check.tcl flow/image.tcl)
+CTS_KEY := $(call key,$(PLACE_CHECK_KEY),flow/cts.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/layer_rc.tcl \
+  flow/stage_report.tcl)
+GRT_KEY := $(call key,$(CTS_KEY),flow/route.mk flow/route_layers.tcl)
+ROUTE_KEY := $(call key,$(GRT_KEY),flow/route.mk tools/hooks/route_clock.tcl)
+FINAL_KEY := $(call key,$(ROUTE_KEY),flow/final_image.tcl)
 
-.PHONY: ci synth netlist floorplan place eqcheck check-floorplan ci-flow clean-flow
+.PHONY: ci synth netlist floorplan place cts grt route final equivalence check-floorplan ci-flow clean-flow signoff \
+  clock-report scan-sim
 
 # the README's test command: every check of a landing
 ci:
 	bash scripts/ci.sh
 
+# every level to GDS, the sign-off command and the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/pdn-$(PDN_KEY)
 place: $(STAMPS)/place-check-$(PLACE_CHECK_KEY)
+cts: $(STAMPS)/cts-$(CTS_KEY)
+grt: $(STAMPS)/grt-$(GRT_KEY)
+route: $(STAMPS)/route-$(ROUTE_KEY)
+final: $(STAMPS)/final-$(FINAL_KEY)
 
 ci-flow:
 	$(MAKE) synth
@@ -89,6 +103,7 @@ $(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/pdn-$(PDN_KEY)
 	rm -f $(STAMPS)/place-[0-9a-f]*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(ORFS_REPORTS)/scan_stitch.rpt $(BUILD)/scan_stitch.rpt
 	touch $@
 
 $(STAMPS)/place-check-$(PLACE_CHECK_KEY): $(STAMPS)/place-$(PLACE_KEY)
@@ -106,13 +121,84 @@ $(STAMPS)/place-check-$(PLACE_CHECK_KEY): $(STAMPS)/place-$(PLACE_KEY)
 	  || { tail -20 $(BUILD)/image.log; exit 1; }
 	touch $@
 
+# Timing of a saved stage at both corners, read afresh from its database.
+define stage_report
+	STAGE_ODB=$(ORFS_RESULTS)/$(1).odb STAGE_SDC=$(ORFS_RESULTS)/$(2) STAGE_PARASITICS=$(3) \
+	  STAGE_REPORT=$(abspath $(BUILD))/$(4)_report.txt SLOW_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" \
+	  FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  STAGE_LAYER_RC=flow/layer_rc.tcl CORNER_CAPACITANCE="slow 1.12 fast 0.88" \
+	  $(call run_pnr,flow/stage_report.tcl) > $(BUILD)/$(4)_report.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(4)_report.log; exit 1; }
+	cat $(BUILD)/$(4)_report.txt
+endef
+
+# clock tree and repair at both corners
+$(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-check-$(PLACE_CHECK_KEY)
+	rm -f $(STAMPS)/cts-*
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	$(call stage_report,4_cts,4_cts.sdc,placement,cts)
+	touch $@
+
+# global route, with repair on its wires
+$(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	rm -f $(STAMPS)/grt-*
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(BUILD)/grt.odb
+	$(call stage_report,5_1_grt,5_1_grt.sdc,global_routing,grt)
+	touch $@
+
+# detailed route, antenna repair and fill cells
+$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
+	rm -f $(STAMPS)/route-*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/routed.odb
+	touch $@
+
+# final report, views, stream and picture
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(STAMPS)/final-*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	$(call stage_report,6_final,6_final.sdc,extraction,final)
+	IMAGE_DEF=$(abspath $(BUILD)/final.def) IMAGE_FILE=$(abspath $(BUILD)/final.png) \
+	  IMAGE_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_image.tcl > $(BUILD)/final_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/final_image.log; exit 1; }
+	touch $@
+
 # checks
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --floorplan-def $(BUILD)/floorplan.def \
 	  --config flow/config.mk --scan-report $(BUILD)/scan_replace.rpt
 
-eqcheck: place
-	$(call run_eqcheck,$(BUILD)/eqcheck,$(BUILD)/placed.v,$(BUILD)/synth/stages)
+# insertion delay and skew over every sink, against the specification's targets and caps
+CLOCK_DEF ?= $(BUILD)/final.def
+CLOCK_REPORT ?= $(BUILD)/clock_report.txt
+clock-report: final
+	CLOCK_DEF=$(abspath $(CLOCK_DEF)) CLOCK_REPORT=$(abspath $(CLOCK_REPORT)) CLOCK_SDC=$(abspath $(SDC)) \
+	  CLOCK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef" \
+	  CLOCK_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) \
+	  CLOCK_NAMES="clk aclk" CLOCK_INSERTION="2.4 2.7" CLOCK_SKEW="0.4 0.6" CLOCK_MEAN_GAP=0.15 CLOCK_LEAST_TREE=0.2 \
+	  CLOCK_CAPACITANCE=1.12 \
+	  $(call run_pnr,scripts/clock_report.tcl) > $(basename $(CLOCK_REPORT)).log 2>&1 \
+	  || { tail -20 $(basename $(CLOCK_REPORT)).log; exit 1; }
+	cat $(CLOCK_REPORT)
+
+# scan shift through every chain of a netlist, by default the final one
+SCAN_NETLIST ?= $(BUILD)/final.v
+scan-sim: final
+	sh tests/scan/run.sh $(SCAN_NETLIST) $(BUILD)/scan_stitch.rpt $(BUILD)/scan_sim
+
+equivalence: place
+	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/placed.v,$(BUILD)/synth/stages)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
+include tools/pair.mk
+include flow/pair/pair.mk

@@ -33,9 +33,9 @@ set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk aclk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $load_in $result_in]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $axi_in
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n aresetn engine_id[*]}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n aresetn engine_id[*] scan_in[*]}]
 set_load 0.015 [concat $load_out $result_out]
-set_load 0.030 $axi_out
+set_load 0.030 [concat $axi_out [get_ports {scan_out[*]}]]
 
 source /opt/signoff/sdc.tcl
 
@@ -52,6 +52,14 @@ set_output_delay {*}$clk_outside -min -0.15 [concat $load_out $result_out]
 # so that no exception is needed on its paths to the tag compare.
 set_input_delay {*}$clk_outside -max 2.5 [get_ports {engine_id[*]}]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports {engine_id[*]}]
+
+# scan ports
+# scan_in and scan_out carry no data in this mode, but the chain ends are ordinary flop paths. They take
+# the budgets of engine_id, so that no port is left untimed.
+set_input_delay {*}$clk_outside -max 2.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_outside -max 2.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # AXI4-Lite slave and interrupt
 set aclk_outside [at_mean_arrival aclk]

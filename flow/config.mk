@@ -21,3 +21,10 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+
+# clock tree and routing
+# These settings reach the steps from the clock tree on and leave placement as it was.
+ifneq ($(filter do-4_% do-5_% do-6_% do-gds%,$(MAKECMDGOALS)),)
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+endif

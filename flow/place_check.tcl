@@ -54,7 +54,7 @@ if {[string trim $gaps] ne ""} {
 }
 
 # Inputs that are asynchronous by the specification carry a delay bound in place of an input delay, and
-# scan inputs drive nothing until the chains are stitched.
+# an input that drives nothing needs none.
 sta::with_output_to_variable missing { check_setup -verbose -no_input_delay }
 set block [ord::get_db_block]
 set untimed {}

@@ -51,7 +51,7 @@ step signoff-arborg_pair signoff_step "$logs/signoff-arborg_pair" signoff/arborg
 
 # flow through global placement, then equivalence
 step flow make ci-flow
-step eqcheck make eqcheck
+step equivalence make equivalence
 
 # constraints and taps before routing
 step early-arborg_qpe signoff_step "$logs/early-arborg_qpe" signoff/arborg_qpe.toml --early build/arborg_qpe/placed.def
