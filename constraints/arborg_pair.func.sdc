@@ -21,6 +21,9 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 # The resets come through their synchronizers and the clock gates follow their own enables.
 set_case_analysis 0 [get_ports test_mode]
+# Bit 0 of each engine's BRESP and RRESP is tied to 0, which the engines' timing views show as a pin
+# with no arc.
+set_case_analysis 0 [get_pins {u_engine0/s_axi_bresp[0] u_engine0/s_axi_rresp[0] u_engine1/s_axi_bresp[0] u_engine1/s_axi_rresp[0]}]
 
 # drivers and loads
 set load_in [get_ports {load_in_data[*] load_in_tag[*] load_in_valid}]
@@ -33,9 +36,9 @@ set axi_out [concat [get_ports -filter "direction == output" {s_axi0_* s_axi1_*}
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk aclk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $load_in $result_in]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $axi_in
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n aresetn}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n aresetn scan_in[*]}]
 set_load 0.015 [concat $load_out $result_out]
-set_load 0.030 $axi_out
+set_load 0.030 [concat $axi_out [get_ports {scan_out[*]}]]
 
 source /opt/signoff/sdc.tcl
 
@@ -47,6 +50,14 @@ set_output_delay {*}$clk_outside -max 2.5 [concat $load_out $result_out]
 # -0.15 ns in place of the 0.0 ns budget.
 set_input_delay {*}$clk_outside -min -0.15 [concat $load_in $result_in]
 set_output_delay {*}$clk_outside -min -0.15 [concat $load_out $result_out]
+
+# scan ports
+# scan_in and scan_out carry no data in this mode, but the chain ends are ordinary flop paths, timed with
+# the engines' own functional budgets for them.
+set_input_delay {*}$clk_outside -max 2.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_outside -max 2.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # AXI4-Lite slaves and interrupts
 set aclk_outside [at_mean_arrival aclk]

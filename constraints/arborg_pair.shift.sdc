@@ -22,6 +22,9 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 # test_mode opens every clock gate and passes the resets straight from their pins.
 set_case_analysis 1 [get_ports test_mode]
+# Bit 0 of each engine's BRESP and RRESP is tied to 0, which the engines' timing views show as a pin
+# with no arc.
+set_case_analysis 0 [get_pins {u_engine0/s_axi_bresp[0] u_engine0/s_axi_rresp[0] u_engine1/s_axi_bresp[0] u_engine1/s_axi_rresp[0]}]
 
 # drivers and loads
 set load_in [get_ports {load_in_data[*] load_in_tag[*] load_in_valid}]
