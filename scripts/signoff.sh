@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# every level from the sources to GDS, then the sign-off command and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff-run
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# the verdict line decides, and OPEN counts as a pass only because its misses stand in signoff/pending
+signoff_step() {
+  signoff run "$@"
+  local status=$?
+  [ $status -eq 0 ] || return 1
+}
+
+qpe=build/arborg_qpe
+
+# arborg_qpe to GDS and its views
+step layout make final
+step views make views
+
+# sign-off of the macro, then its own checks
+step signoff-arborg_qpe signoff_step signoff/arborg_qpe.toml
+step floorplan-check make check-floorplan
+step clock-report make clock-report
+step scan-shift make scan-sim
+step reset-check make reset-check CHECK_NETLIST=$qpe/final.v
+step power-ratio make power-ratio CHECK_NETLIST=$qpe/final.v CHECK_SPEF=$qpe/final_report.spef
+step liberty-against-sta make check-views
+
+# arborg_pair to GDS, its sign-off and flat timing
+step pair-layout make pair-layout
+step signoff-arborg_pair signoff_step signoff/arborg_pair.toml
+step pair-flat-timing make pair-timing
+
+if [ $failed -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
