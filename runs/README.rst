@@ -46,3 +46,120 @@ timer unless a record says otherwise.
      -
      -
      - 630,069
+   * - 04-pair-views
+     - engine database 6c8f98883cf3, uncommitted views
+     - engine views
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 05-pair-layout
+     - engine database 6c8f98883cf3, uncommitted pair flow
+     - pair routed, flat timing
+     - +0.342
+     - 0
+     - +0.176
+     -
+     - 0
+     - 7,356 (pair cells only)
+   * - 06-scan-stitch
+     - 870b6ea, stitched chains (uncommitted)
+     - global placement
+     - -0.193
+     - -0.193
+     - -0.714
+     -
+     -
+     - 642,601
+   * - 07-first-route
+     - 870b6ea, first clock tree and route flow
+     - GDS
+     - +0.322
+     - 0
+     - +0.160
+     - 1,407 (0 short)
+     - 3
+     - 688,213
+   * - 08-wrapper-regions
+     - as 07, wrapper regions
+     - global route
+     - -2.483
+     - -90.105
+     - -0.110
+     - 17,741 (44 edges short)
+     -
+     - 696,893
+   * - 09-top-layer-capacity
+     - as 07, TopMetal1 derated
+     - GDS
+     - -0.198
+     - -0.248
+     - +0.164
+     - 4,898 (0 short)
+     - 0
+     - 692,595
+   * - 10-unit-gates-at-root
+     - as 09, unit gates at the root
+     - GDS
+     - +0.500
+     - 0
+     - +0.174
+     - 5,245 (0 short)
+     - 0
+     - 691,167
+   * - 11-routed-clock-repair
+     - as 10, routed clock repair
+     - GDS
+     - +0.342
+     - 0
+     - +0.181
+     - 3,460 (0 short)
+     - 0
+     - 687,238
+   * - 12-shorter-trunk
+     - as 11, three trunk cells
+     - GDS
+     - +0.219
+     - 0
+     - +0.094
+     - 3,427 (0 short)
+     - 0
+     - 688,289
+   * - 13-signoff-corners
+     - as 11, scaled estimates and margins
+     - GDS
+     - -0.197
+     - -0.197
+     - +0.110
+     - 4,068 (0 short)
+     - 0
+     - 686,945
+   * - 14-root-at-channel-mouths
+     - as 13, root at 440 um (best of four)
+     - GDS
+     - -0.225
+     - -0.236
+     - +0.198
+     - 4,252 (0 short)
+     - 0
+     - 690,337
+   * - 15-routed-timing-repair
+     - as 11, routed timing repair
+     - GDS
+     - -0.079
+     - -0.079
+     - +0.210
+     - 3,460 (0 short)
+     - 0
+     - 688,677
+   * - 16-final
+     - settings of 11, uncommitted
+     - GDS
+     - -0.079
+     - -0.079
+     - +0.196
+     - 3,460 (0 short)
+     - 0
+     - 687,238
