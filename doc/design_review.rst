@@ -66,14 +66,16 @@ Findings of the first review
      - serious
      - The band spans the full core width, and the divider, clip unit and
        sequencer sit at its west end.
-     - First placed run: band density and unit placement in its run record.
+     - Run record of the first one-lane placement: band density and the
+       placement of every unit.
    * - 7
      - A clock root at the band's centre adds a long detour to every memory
        channel and leaves too little margin below the insertion-delay cap.
      - serious
      - The root sits at the band's west end, clk enters at the east end of
        the west strip, and the 2.4 ns target includes the late derate.
-     - First clock-tree run: insertion delay and skew over every sink.
+     - ``make clock-report`` on the routed layout: insertion delay and skew
+       over every sink, memory clock pins included.
    * - 8
      - A warm start after a core reset or a SIZE change reads duals that are
        random or of another shape.
@@ -90,7 +92,8 @@ Findings of the first review
        reset.
      - moderate
      - Every chain port register is reset.
-     - Four-state check of control outputs after reset in every run.
+     - ``make reset-check``: four-state simulation of the laid-out netlist,
+       no output unknown after reset.
    * - 11
      - A cold start with g = 0 gives -0 in one formulation and +0 in another,
        and the tininess rule decides whether a result flushes.
@@ -110,7 +113,8 @@ Findings of the first review
      - The SRAM read path leaves about 1.05 ns, less than first stated.
      - moderate
      - Each read data pin drives its register's D pin with no logic between.
-     - Placed timing of the read paths at the slow corner.
+     - Placed and routed timing of the read paths at the slow corner, in the
+       run records.
    * - 14
      - The unit table summed to more than the planned 32,000 cells.
      - minor
@@ -144,7 +148,8 @@ Cases of the second reading
      - A permitted clk-to-aclk pin skew of 0.10 ns is added as inter-clock
        uncertainty in both directions, and the integration notes require it
        of the chip.
-     - Macro timing in the func mode with the added uncertainty.
+     - Macro timing in the func mode with the added uncertainty, at every
+       stage and in sign-off.
    * - 17
      - A toggle that resets in one domain alone looks like a new command in
        the other.
@@ -159,7 +164,8 @@ Cases of the second reading
      - serious
      - The chain ports' minimum input and output delays are -0.15 ns at both
        levels, and the integration notes bound neighbour skew to 0.15 ns.
-     - Macro and pair timing in the func mode at the fast corner.
+     - Macro timing and the pair's flat timing (``make pair-timing``) in the
+       func mode at the fast corner.
    * - 19
      - A synchronously reset register behind a closed clock gate never sees
        its reset.
