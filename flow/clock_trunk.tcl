@@ -59,7 +59,7 @@ foreach place $places {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block [expr {$index == $count - 1 ? "clock_root" : "clock_trunk_$index"}]]
+  set net [odb::dbNet_create $block [expr {$index == $count - 1 ? "clock_root" : "clock_trunk_net_$index"}]]
   [$buffer findITerm X] connect $net
   $net setSigType CLOCK
   $buffer setDoNotTouch 1

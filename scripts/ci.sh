@@ -55,7 +55,7 @@ step equivalence make equivalence
 
 # constraints and taps before routing
 step early-arborg_qpe signoff_step "$logs/early-arborg_qpe" signoff/arborg_qpe.toml --early build/arborg_qpe/placed.def
-step netlist-arborg_pair make netlist DESIGN=arborg_pair
+step netlist-arborg_pair make pair-synth
 step early-arborg_pair signoff_step "$logs/early-arborg_pair" signoff/arborg_pair.toml --early build/arborg_pair/synth.v
 
 if [ $failed -gt 0 ]; then

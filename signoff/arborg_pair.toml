@@ -87,3 +87,17 @@ modes = ["shift"]
 output_ns = [0.0, 7.1]
 driver = "sg13g2_buf_2"
 load_ff = 30
+
+# The scan ports carry no data in func, but the stitched chain ends are timed there like the engines' own.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 30
