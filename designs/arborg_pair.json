@@ -57,7 +57,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=dual",
-      "+test=swap"
+      "+test=swap",
+      "+test=registers",
+      "+test=resets",
+      "+test=abort",
+      "+test=cases",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

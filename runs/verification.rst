@@ -224,3 +224,145 @@ specification's rule that only register numbers above CONFIG return SLVERR.
 The double-precision check of the model passes dual_sum_specials problem 2
 only because its comparisons with a NaN d are false. Its d is checked
 exactly by the model's own expectation in the generator instead.
+
+Pair testbench against mutants of the pair
+==========================================
+
+At the pair level the mutants are drawn over all of the pair's RTL, both
+engines included. The pair testbench had two runs and caught 20 of 30 mutants
+(bar 26) and 13 of 20 in control logic (bar 14). It now has seven runs, which
+exercise each engine through its own AXI4-Lite port and check both engines
+against the vectors in tests/cases at once: cases, workload, registers,
+resets and abort beside the earlier dual and swap. The runs are listed in the
+testbench README. The case list and the expected words of a warm restart
+after an abort moved into arborg_tb_pkg, and the macro testbench calls them
+from there with the same checks. Neither the RTL nor the mutant draw was
+changed.
+
+Runs
+----
+
+designs/arborg_pair.json still lists only the two earlier runs, so the
+seven-run figures come from a scratch configuration,
+build/pairver/pairver.toml, which differs from signoff/arborg_pair.toml only
+in a design file with the seven plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Command and folder
+   * - Mutants before, seed 1
+     - ``signoff run signoff/arborg_pair.toml --only mutants -j 4`` into
+       build/signoff/lead_pair_mutants
+   * - Mutants after, seed 1
+     - ``signoff run build/pairver/pairver.toml --only mutants -j 4`` into
+       build/signoff/pairver_mutants
+   * - Pair bench, seven runs
+     - ``--only bench`` with build/pairver/pairver.toml into
+       build/signoff/pairver_bench7
+   * - Pair bench, the design's two runs
+     - ``signoff run signoff/arborg_pair.toml --only bench`` into
+       build/signoff/pairver_bench
+   * - Macro bench
+     - ``signoff run signoff/arborg_qpe.toml --only bench`` into
+       build/signoff/pairver_qbench
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Pair mutants caught, seed 1 (all)
+     - 20 of 30
+     - 23 of 30
+   * - Pair mutants caught, seed 1 (control)
+     - 13 of 20
+     - 16 of 20
+   * - Simulation time of the pair runs
+     - 0.73 s (two runs)
+     - 8.0 s (seven runs)
+   * - Simulation time of the macro runs
+     - 5.0 s
+     - 6.5 s
+
+The pair still fails its bar for all mutants (23 of 30 against 26) and now
+meets the one for control logic. Seed 2 was not run. The macro bench passes
+its nine runs, and its time varies with the machine's load.
+
+The new checks were seen to fail on drawn mutants: the register rules on
+port 1 on number 2 (GRAD_TOL never written) and number 19 (PIVOT_FLOOR
+written by a later data handshake), the warm start after a core reset on
+number 23, the abort checks on numbers 96 and 110, and the workload on
+number 106. The cases run was seen to fail on numbers 11 and 29 when run
+alone, which the dual run catches first.
+
+Survivors
+---------
+
+No proof finished for these within the tool's minute. Each is argued from the
+RTL, and where no input was found the point stays open as a weakness of the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mutant
+     - Reason
+   * - 4
+     - is_zero of the upper bound in the bounds check of engine 1 tests an
+       exponent of one instead of zero. The result differs only for an
+       upper bound of -0 against a zero lower bound, or one of exponent one.
+       No case holds such a bound pair, and the model writes the cases, so
+       this stays open.
+   * - 6
+     - A_REN of factor0 is also high during writes, which makes the macro
+       write through to its output. read_data loads only in the cycle after
+       a read, before a later write can change the output, so no output
+       changes.
+   * - 13
+     - The clock gate of factor2 in engine 0 stays open. The wrapper's
+       registers load by request or behind their own gates, so only power
+       changes.
+   * - 15
+     - Bit 0 of status_index flips in a mux arm of the SEND_WAIT state of
+       engine 1. Every case sends its status words with the right indices,
+       odd and even numbers of primal words included, so the arm is not
+       reached in any run. No input was found that reaches it.
+   * - 21
+     - state_input_groups of engine 0 is one larger for an even nx, which
+       adds one group to each clip pass over the terms. The workload
+       (nx = 8) still ends exactly as the vectors, so the extra group
+       writes nothing that is read. Only the cycle count changes, and the
+       specification fixes none tighter than the ITER_CYCLES limit.
+   * - 22
+     - One operand port of engine 0 no longer waits for a pending scalar
+       result before it takes the constant ALPHA. No LANES = 1 schedule in
+       the runs issues such an operand in that window. This interlock is
+       left open, like the broadcast interlock of the macro.
+   * - 30
+     - Bit 4 of the stage1 address of engine 1 is stuck at one for the
+       engine's own writes. No run showed a difference in any result word,
+       and the reason was not found. It stays open.
+   * - 94
+     - special_zero of the divider in engine 1 loads in every cycle instead
+       of only at the setup step. It is read only after the setup step of
+       the same operation.
+   * - 101
+     - A pass of engine 1 ends after its first term. The runs give no
+       difference, and the reason was not found. It stays open.
+   * - 102
+     - decided of engine 0 is not set at the start of a factorisation. It is
+       set again before it is read, since no case was seen to differ, but
+       no argument from the RTL was completed.
+   * - 112
+     - The condition on update_step of engine 1 is dropped for the columns
+       from nx on. The runs give no difference, and the reason was not
+       found. It stays open.

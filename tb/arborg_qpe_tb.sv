@@ -894,17 +894,6 @@ module arborg_qpe_tb;
     check(error == "" && problems.size() > 0, $sformatf("case %s: %s", name, error));
   endtask
 
-  function automatic qpe_problem first_cold(ref qpe_problem problems [$]);
-    foreach (problems[i]) begin
-      if (!problems[i].warm()) return problems[i];
-    end
-    return null;
-  endfunction
-
-  function automatic logic [31:0] expected_status(qpe_problem problem);
-    return problem.expected.value(INDEX_STATUS);
-  endfunction
-
   // bench start and end
   task automatic power_on_reset();
     rst_n = 1'b0;
@@ -1626,27 +1615,6 @@ module arborg_qpe_tb;
     return accepted;
   endfunction
 
-  // a warm restart after an abort continues from the last accepted duals
-  function automatic qpe_words restart_expectation(qpe_problem problem, int accepted);
-    qpe_words expected;
-    int remaining;
-    expected = problem.expected.copy();
-    if (accepted == 0) return expected;
-    remaining = int'(problem.expected.value(INDEX_ITERATIONS)) - accepted;
-    expected.set_value(INDEX_ITERATIONS, 32'(remaining));
-    expected.set_mask(INDEX_ITERATIONS, '1);
-    if (remaining == 0) begin
-      expected.set_value(INDEX_TRIALS, 32'h0);
-      expected.set_value(INDEX_PIVOT_FLAGS, 32'h0);
-      expected.set_value(INDEX_STATUS, expected.value(INDEX_STATUS) & ~STATUS_PIVOT_REPLACED);
-    end else begin
-      expected.set_mask(INDEX_TRIALS, 32'h0);
-      expected.set_mask(INDEX_PIVOT_FLAGS, 32'h0);
-      expected.set_mask(INDEX_STATUS, expected.mask_of(INDEX_STATUS) & ~STATUS_PIVOT_REPLACED);
-    end
-    return expected;
-  endfunction
-
   task automatic abort_and_restart(input string label, input qpe_problem problem, input longint delay,
                                    input bit parity, input qpe_words at_start, input qpe_words at_end,
                                    output int accepted, output logic [31:0] trials);
@@ -2198,9 +2166,7 @@ module arborg_qpe_tb;
     string names [$];
     wait (test_started);
     if (test_name == "cases") begin
-      names = '{"small", "n1", "zero_h", "nan_input", "floor_zero", "clipped_coupling", "g_zero_cold",
-                "nonfinite_clip", "warm_after_size_change", "line_search_fail", "iteration_limit",
-                "invalid_checks", "dual_sum_specials", "invalid_hessian", "long_horizon_clipped"};
+      small_case_names(names);
       test_cases(names);
       finish_run();
     end
