@@ -163,3 +163,12 @@ timer unless a record says otherwise.
      - 3,460 (0 short)
      - 0
      - 687,238
+   * - 17-first-signoff
+     - 8cd2fa3
+     - whole sign-off
+     - -0.110
+     - -0.110
+     - +0.018
+     -
+     - 0
+     - 687,238

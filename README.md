@@ -18,31 +18,34 @@ AXI4-Lite slave and register file pink, other cells dark grey. Drawn by
 scripts/unit_map.py.*
 
 The design is **not signed off**. Both levels exist at full size as RTL with
-a passing testbench, and arborg_qpe is laid out through global placement.
-Clock trees, routing, GDS, the hand-off views and the sign-off run are still
-to come.
+passing testbenches, arborg_qpe is routed to GDS and has been through one
+whole `signoff run`, and the pair is laid out from the macro's views. The
+open items stand in signoff/pending with their figures.
 
 ## Targets and measured results
 
-Figures come from commit 870b6ea (the testbench under `signoff run --only
-bench`, and `make ci-flow` at 8 threads) unless a row says otherwise. The run
-records are in runs/.
+Figures come from the layout built by the flow of commit 8cd2fa3 and its
+whole sign-off run (runs/17-first-signoff.rst), unless a row says otherwise.
+The run records are in runs/.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Full-size iteration, one trial, LANES = 1 | at most 36,000 cycles | 34,538 cycles | met (testbench workload run) |
-| Size | about 32,000 cells, corrected to 34,000 | 33,689 cells after synthesis | recorded (runs/01-sizing.rst) |
+| Size | about 32,000 cells, corrected to 34,000 | 33,682 cells after synthesis, 41,505 after layout | recorded (runs/01-sizing.rst) |
 | Utilisation at the first floorplan | 53% | 53.00% | met |
 | Core aspect, height over width | 1.5 | 1.500 (1,270.08 x 1,905.12 um) | met |
-| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative | -0.173 ns at global placement | open: not routed |
-| Hold slack, slow and fast corners | not negative | -0.704 ns at placement, not repaired | open |
-| Chain and AXI4-Lite port budgets | 2.5 ns and 7.1 ns | constrained, timed only before the clock tree | open |
-| Clock insertion delay and skew | at most 2.7 ns and 0.6 ns | no clock tree yet | open |
-| Idle standard-cell power | at most 15% of full load | not measured | open |
-| Static IR drop | 3% per rail, 2% inside the macro | not measured | open |
-| Liberty port timing against the macro's STA | within 100 ps | no views yet | open |
-| Two abutted instances, no cells between | chain timing met | pair RTL and testbench pass, not laid out | open |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; early sign-off passes at both levels | open |
+| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative | -0.110 ns on 1 of 12,164 endpoints | open |
+| Hold slack, slow and fast corners | not negative | +0.018 ns | met |
+| Slew, capacitance and fanout limits | Liberty's | 7 slew and 13 load misses | open |
+| Chain and AXI4-Lite port budgets | 2.5 ns and 7.1 ns | met at sign-off (sdc and clocks pass) | met |
+| Clock insertion delay | at most 2.7 ns | 2.789 ns (make clock-report) | open |
+| Clock skew | at most 0.6 ns | 0.468 ns | met |
+| Idle standard-cell power | at most 15% of full load | 14.53% on a routed snapshot (make power-ratio) | provisional: the margin is 0.47 points and another timer reads 15.5% |
+| Static IR drop | 2% inside the macro | not measured | open: stopped by a netlist name clash |
+| DRC and LVS | clean | clean (memories as the kit's black boxes) | met |
+| Liberty port timing against the macro's STA | within 100 ps | worst 15.6 ps at slow, 14.0 typical, 13.7 fast | met (make check-views) |
+| Two abutted instances, no cells between | chain timing met | flat pair timing passes every mode and corner, chain nets without cell or wire | met (make pair-timing) |
+| Sign-off | SIGNOFF PASS at both levels | arborg_qpe: 19 checks pass, 11 fail; arborg_pair: no whole run yet | open |
 
 ## What is closed and what is open
 
@@ -54,22 +57,28 @@ Closed:
   arithmetic and an independent double-precision solve (model/, tests/cases/).
 - The RTL of every unit at full size, with unit testbenches for the FMA lane,
   the divider, the interfaces and the core (rtl/, tests/unit/).
-- The self-checking testbenches of both levels, written from the documents,
-  with the workload figure, idle, resets, chains, abort, interrupts and the
-  review cases (tb/). The sign-off command's mutant check passes.
+- The self-checking testbenches of both levels, written from the documents
+  (tb/). At the macro level the mutant check passes and coverage is 99.5% of
+  lines and 98.8% of branches.
 - The lane count, set by the first synthesis.
-- Constraints for the func and shift modes at both levels, and the flow
-  through synthesis, floorplan, scan replacement, power grid and global
-  placement, with equivalence of the placed netlist against the RTL.
+- Constraints for the func and shift modes at both levels; the flow through
+  synthesis, floorplan, scan, power grid, placement, clock trees, routing and
+  GDS; equivalence of the placed netlist against the RTL.
+- The project's own checks: floorplan and scan targets, scan shift through
+  all eight chains, insertion delay and skew, four-state reset, idle power
+  ratio, Liberty against STA and flat timing of the pair.
 
 Open:
 
-- Scan stitching, clock trees, timing repair, routing, GDS, hand-off views
-  and the arborg_pair layout.
-- A whole `signoff run` at both levels, and signoff/pending with its rows.
-- The project's own checks of scan shift, four-state reset, idle power ratio,
-  insertion delay and skew, flat timing of the pair and Liberty against STA.
-- Coverage in CI and RTL freeze.
+- The last setup, slew and capacitance misses, and the clock insertion delay
+  over its cap.
+- The rebuilt layout with the renamed clock-trunk nets, and the sign-off
+  checks that the name clash stopped (gatesim, rtl, equiv, structure,
+  crossings, power, ir).
+- A whole `signoff run` of arborg_pair, and its two known misses (hold at the
+  inputs against the engine's Liberty, and the unextracted abutted chain
+  nets, which the flat timing stands in for).
+- RTL freeze.
 
 ## Using the repository
 
@@ -82,9 +91,12 @@ and mutant runs of both levels, the flow through global placement of
 arborg_qpe with its floorplan check, equivalence, and the early sign-off of
 both levels. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make
-check-floorplan`, `make cases` (rewrites tests/cases from the model) and
-`make netlist DESIGN=arborg_pair`. Build outputs go to build/, which should be
+`make signoff` rebuilds every level to GDS and runs the sign-off command and
+the project's own checks. Stage targets: `make synth`, `floorplan`, `place`,
+`cts`, `grt`, `route`, `final`, `views`, `pair-synth` and `pair-layout`; check
+targets: `check-floorplan`, `equivalence`, `clock-report`, `scan-sim`,
+`reset-check`, `power-ratio`, `check-views` and `pair-timing`; `make cases`
+rewrites tests/cases from the model. Build outputs go to build/, which should be
 a link to a folder in a cache area; every stage reruns only when the content
 of its inputs changes.
 
