@@ -339,9 +339,11 @@ testbench.
    * - 21
      - state_input_groups of engine 0 is one larger for an even nx, which
        adds one group to each clip pass over the terms. The workload
-       (nx = 8) still ends exactly as the vectors, so the extra group
-       writes nothing that is read. Only the cycle count changes, and the
-       specification fixes none tighter than the ITER_CYCLES limit.
+       (nx = 8) still ends exactly as the vectors on engine 0, so in that
+       run the extra group changed no result word. Its cycle count is not
+       pinned, because the specification fixes none tighter than the
+       ITER_CYCLES limit. No input was found that makes the extra group
+       matter.
    * - 22
      - One operand port of engine 0 no longer waits for a pending scalar
        result before it takes the constant ALPHA. No LANES = 1 schedule in
@@ -353,15 +355,16 @@ testbench.
        and the reason was not found. It stays open.
    * - 94
      - special_zero of the divider in engine 1 loads in every cycle instead
-       of only at the setup step. It is read only after the setup step of
-       the same operation.
+       of only at the setup step. It is read at the rounding step of the same
+       operation, and it changes nothing if its inputs hold until then. That
+       they hold was not shown, so this stays open.
    * - 101
      - A pass of engine 1 ends after its first term. The runs give no
        difference, and the reason was not found. It stays open.
    * - 102
-     - decided of engine 0 is not set at the start of a factorisation. It is
-       set again before it is read, since no case was seen to differ, but
-       no argument from the RTL was completed.
+     - decided of engine 0 is not set at the start of a factorisation. No
+       case was seen to differ, and no argument from the RTL was completed,
+       so this stays open.
    * - 112
      - The condition on update_step of engine 1 is dropped for the columns
        from nx on. The runs give no difference, and the reason was not
