@@ -172,3 +172,21 @@ timer unless a record says otherwise.
      -
      - 0
      - 687,238
+   * - 18-trunk-at-pin
+     - as 16, three trunk cells, first at the pin
+     - GDS
+     - -0.353
+     - -0.457
+     - +0.163
+     - 4,747 (0 short)
+     - not kept
+     - 686,981
+   * - 19-routed-eco
+     - as 16, routed ECO (uncommitted)
+     - detailed route of the ECO
+     - +0.052 (before routing)
+     -
+     - +0.039 (before routing)
+     -
+     - 240
+     -
