@@ -1,3 +1,11 @@
 # routed clock trees, evened out against the skew target and routed and extracted again
 repair_clock_tree -max_skew $::env(CLOCK_SKEW_TARGET) -judge_by skew -rounds 3 \
   -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+
+# routed repair
+# Slew, load, setup and hold are repaired on the extracted routed wires, which the global router's
+# estimate misses where a net detours round a memory.
+repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) \
+  -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -design_args "-slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)" \
+  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
