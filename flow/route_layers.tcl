@@ -18,3 +18,10 @@ foreach inst [$block getInsts] {
     expr {double($value) / $dbu}
   }] -layer TopMetal1 -adjustment $::env(TOP_LAYER_MEMORY_ADJUSTMENT)
 }
+
+# slew limit of the repairs
+# Single small gates that drive a net round a memory reach 2 ns of slew within Liberty's limits, and
+# their delay then moves by 0.4 ns with sign-off's 12% of extra wire capacitance. The repairs from global
+# routing on keep every net under a tighter limit of the flow's own (flow/route.mk); the constraints that
+# sign-off reads keep Liberty's.
+set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
