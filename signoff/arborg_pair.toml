@@ -1,5 +1,8 @@
 include = "signoff/arborg_pair.limits.toml"
 design = "designs/arborg_pair.json"
+# The chip divides aclk from clk, so every aclk edge meets a clk edge and the two are timed together
+# (specification, Clocks, resets and modes).
+related_clocks = [["aclk", "clk"]]
 
 [files]
 synth = "build/arborg_pair/synth.v"

@@ -1,5 +1,8 @@
 include = "signoff/arborg_qpe.limits.toml"
 design = "designs/arborg_qpe.json"
+# The chip divides aclk from clk, so every aclk edge meets a clk edge and the two are timed together
+# (specification, Clocks, resets and modes).
+related_clocks = [["aclk", "clk"]]
 
 [files]
 synth = "build/arborg_qpe/synth.v"
@@ -22,6 +25,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from the clk tree to the aclk tree (specification, Clocks, resets and modes)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only (interface manual, Registers), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are decoded from address bits 11 to 2 (interface manual, Registers)"
 
 [[crossing]]
 scheme = "reset"
