@@ -37,7 +37,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(abspath $(BUILD)/orfs) OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) \
   NUM_CORES=$(NUM_CORES) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-# The router's own clock repair runs as the hook after detailed routing.
+# clock tree
+# The tree builder's own options: the platform's fanout limit of 8 binds the clock nets too, so leaves
+# drive 8 pins at most; the skew bound keeps the builder from spending skew on timing; and the slew aim at
+# the register pins is 0.12 ns, with which the routed tree of runs/20-closure.rst needed no routed clock
+# repair and kept its insertion delay.
+export CTS_ARGS := -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.12
+
+# The router's own clock and timing repairs run as the hook after detailed routing.
 export POST_DETAIL_ROUTE_TCL := $(abspath tools/hooks/route_clock.tcl)
 
 define run_pnr
