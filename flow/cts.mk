@@ -6,16 +6,16 @@ export CORNERS = slow fast
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_PORT = clk
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
-export CLOCK_TRUNK_STEP = 250
+# Each trunk cell takes 0.10 to 0.12 ns and its 250 um of wire about 0.01 ns, so the cells stand 450 um
+# apart, three over the 1,279 um from the pin to the root.
+export CLOCK_TRUNK_STEP = 450
 export CLOCK_ROOT_INSET = 40
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_ROOT_GATES = u_core.*
 export CLOCK_ROOT_GATE_PITCH = 12
 
 # tree
-# The platform's fanout limit of 8 binds the clock nets too, so leaves drive 8 pins at most. The skew
-# bound keeps the builder from spending skew on timing.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+# The tree's own settings (leaf fanout, skew bound and slew aim) come with the tools (CTS_ARGS).
 
 # aclk root delay
 export CLOCK_BALANCE_PORT = aclk
