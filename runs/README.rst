@@ -190,3 +190,16 @@ timer unless a record says otherwise.
      -
      - 240
      -
+   * - 20-closure
+     - 046119d
+     - GDS and whole sign-off
+     - +0.353
+     - 0
+     - +0.089
+     - 5,160 (0 short)
+     - 0
+     - 697,290
+
+runs/signoff.csv holds the main figures of the last whole sign-off run of arborg_qpe. It is written by
+``signoff run signoff/arborg_qpe.toml --record``, and sign-off's record check compares each later run
+against it.
