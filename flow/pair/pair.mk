@@ -139,13 +139,16 @@ PAIR_TIMING := $(PAIR_BUILD)/timing
 PAIR_MODES := func shift
 PAIR_CORNERS := slow fast
 
-pair-timing: $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef $(QPE_BUILD)/final.v $(QPE_BUILD)/final_report.spef
+# Each engine takes its extraction at the corner's wire capacitance, as the engine's own final report
+# writes it (final_report_slow.spef, final_report_fast.spef).
+pair-timing: $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef $(QPE_BUILD)/final.v \
+  $(foreach corner,$(PAIR_CORNERS),$(QPE_BUILD)/final_report_$(corner).spef)
 	mkdir -p $(PAIR_TIMING)
 	status=0; for mode in $(PAIR_MODES); do for corner in $(PAIR_CORNERS); do \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
 	  rm -f $(PAIR_TIMING)/$${mode}_$$corner*; \
 	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" TIMING_LIBS="$$libs" \
-	    TIMING_ENGINE_NETLIST=$(QPE_BUILD)/final.v TIMING_ENGINE_SPEF=$(QPE_BUILD)/final_report.spef \
+	    TIMING_ENGINE_NETLIST=$(QPE_BUILD)/final.v TIMING_ENGINE_SPEF=$(QPE_BUILD)/final_report_$$corner.spef \
 	    TIMING_PAIR_NETLIST=$(PAIR_BUILD)/final.v TIMING_PAIR_SPEF=$(PAIR_BUILD)/final.spef \
 	    TIMING_SDC=constraints/arborg_pair.$$mode.sdc TIMING_REPORT=$(PAIR_TIMING)/$${mode}_$$corner.txt \
 	    $(call run_pnr,scripts/pair_timing.tcl) > $(PAIR_TIMING)/$${mode}_$$corner.log 2>&1 || status=1; \
