@@ -53,6 +53,13 @@ step signoff-arborg_pair signoff_step "$logs/signoff-arborg_pair" signoff/arborg
 step flow make ci-flow
 step equivalence make equivalence
 
+# layout to GDS, with the project's clock and scan checks and sign-off's timing checks
+step layout make final
+step clock-report make clock-report
+step scan-shift make scan-sim
+step timing-arborg_qpe signoff_step "$logs/timing-arborg_qpe" signoff/arborg_qpe.toml --only slack,electrical,clocks,parasitics \
+  --out build/signoff/ci-timing
+
 # constraints and taps before routing
 step early-arborg_qpe signoff_step "$logs/early-arborg_qpe" signoff/arborg_qpe.toml --early build/arborg_qpe/placed.def
 step netlist-arborg_pair make pair-synth
