@@ -46,5 +46,6 @@ Power
 
 The macro's supply pins are TopMetal1 straps across the whole core. TopMetal2
 is left free inside the macro for the chip's straps, which must cross every
-TopMetal1 strap of each supply. The macro's static IR-drop share is 2% of the
+TopMetal1 strap of each supply at a pitch of 75.6 um or less, as the pair's
+grid does with straps 4 um wide. The macro's static IR-drop share is 2% of the
 supply, with 1% left for the chip's grid down to the TopMetal1 pins.

@@ -199,6 +199,15 @@ timer unless a record says otherwise.
      - 5,160 (0 short)
      - 0
      - 697,290
+   * - 21-signoff
+     - 4e64955, layout of 046119d
+     - SIGNOFF PASS of arborg_qpe
+     - +0.357 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     -
+     - 0
+     - 697,290
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of arborg_qpe. It is written by
 ``signoff run signoff/arborg_qpe.toml --record``, and sign-off's record check compares each later run

@@ -9,43 +9,50 @@ seven 256x64 SRAMs. A chip places four copies side by side, joined by a load
 chain and a result chain, with an AXI4-Lite slave for registers and a done
 interrupt.
 
-![Placed layout, registers coloured by unit](doc/figures/arborg_qpe_placed.png)
+![Routed arborg_qpe](doc/figures/arborg_qpe_final.png)
 
-*Placement of arborg_qpe at commit 870b6ea (1,270 x 1,905 um core). Memories
-in grey, lane red, divider orange, clip unit yellow, sequencer green, address
-generators blue, operand network purple, memory wrappers cyan, chains white,
-AXI4-Lite slave and register file pink, other cells dark grey. Drawn by
-scripts/unit_map.py.*
+*arborg_qpe as routed by the flow of commit 046119d (1,270.08 x 1,905.12 um).
+Memories in green, the clock trunk's pin on the south edge. Drawn by
+flow/final_image.tcl.*
 
-The design is **not signed off**. Both levels exist at full size as RTL with
-passing testbenches, arborg_qpe is routed to GDS and has been through one
-whole `signoff run`, and the pair is laid out from the macro's views. The
-open items stand in signoff/pending with their figures.
+![Routed arborg_pair](doc/figures/arborg_pair_final.png)
+
+*arborg_pair: two engines abutted west to east (die 2,600.64 x 1,965.60 um),
+with the 120 chain nets meeting at the shared edge and the pair's TopMetal2
+straps. Drawn by flow/pair/image.tcl.*
+
+The design is **not signed off at both levels**. arborg_qpe passes every
+check of a whole `signoff run` but one, whose pending row the run itself
+cleared (runs/21-signoff.rst). arborg_pair is laid out from the macro's views;
+its flat timing passes every mode and corner, and its open items stand in
+signoff/pending with their figures. The RTL is frozen at commit 3d08e71: a
+change to rtl/ from here needs a reason from a report, a review or a failing
+test.
 
 ## Targets and measured results
 
-Figures come from the layout built by the flow of commit 8cd2fa3 and its
-whole sign-off run (runs/17-first-signoff.rst), unless a row says otherwise.
-The run records are in runs/.
+Figures come from the layout built by the flow of commit 046119d and its
+whole sign-off run (runs/20-closure.rst, runs/21-signoff.rst), unless a row
+says otherwise. The run records are in runs/.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Full-size iteration, one trial, LANES = 1 | at most 36,000 cycles | 34,538 cycles | met (testbench workload run) |
-| Size | about 32,000 cells, corrected to 34,000 | 33,682 cells after synthesis, 41,505 after layout | recorded (runs/01-sizing.rst) |
-| Utilisation at the first floorplan | 53% | 53.00% | met |
-| Core aspect, height over width | 1.5 | 1.500 (1,270.08 x 1,905.12 um) | met |
-| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative | -0.110 ns on 1 of 12,164 endpoints | open |
-| Hold slack, slow and fast corners | not negative | +0.018 ns | met |
-| Slew, capacitance and fanout limits | Liberty's | 7 slew and 13 load misses | open |
+| Size | about 32,000 cells, corrected to 34,000 | 33,682 cells after synthesis, 42,598 after layout | recorded (runs/01-sizing.rst) |
+| Outline | 1.5 aspect, 53% utilisation at the first floorplan | core and die 1,270.08 x 1,905.12 um (2.4197 mm2), 53.00% | met |
+| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative | +0.357 ns | met |
+| Hold slack, every corner | not negative | +0.090 ns | met |
+| Slew, capacitance and fanout limits | Liberty's | no pin over | met |
 | Chain and AXI4-Lite port budgets | 2.5 ns and 7.1 ns | met at sign-off (sdc and clocks pass) | met |
-| Clock insertion delay | at most 2.7 ns | 2.789 ns (make clock-report) | open |
-| Clock skew | at most 0.6 ns | 0.468 ns | met |
-| Idle standard-cell power | at most 15% of full load | 14.53% on a routed snapshot (make power-ratio) | provisional: the margin is 0.47 points and another timer reads 15.5% |
-| Static IR drop | 2% inside the macro | not measured | open: stopped by a netlist name clash |
+| Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.536 ns (make clock-report) | cap met, target missed |
+| Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.521 ns | cap met, target missed |
+| Mean arrival of aclk against clk | within 0.15 ns | aclk 0.057 ns earlier | met |
+| Idle standard-cell power | at most 15% of full load | 13.19% (4.301 against 32.606 mW, make power-ratio) | met |
+| Static IR drop inside the macro | 2% | 0.07% VDD, 0.11% VSS, fed over the whole TopMetal1 pins | met |
 | DRC and LVS | clean | clean (memories as the kit's black boxes) | met |
-| Liberty port timing against the macro's STA | within 100 ps | worst 15.6 ps at slow, 14.0 typical, 13.7 fast | met (make check-views) |
-| Two abutted instances, no cells between | chain timing met | flat pair timing passes every mode and corner, chain nets without cell or wire | met (make pair-timing) |
-| Sign-off | SIGNOFF PASS at both levels | arborg_qpe: 19 checks pass, 11 fail; arborg_pair: no whole run yet | open |
+| Liberty port timing against the macro's STA | within 100 ps | worst 15.7 ps at slow, 13.9 typical, 12.3 fast | met (make check-views) |
+| Two abutted instances, no cells between | chain timing met | flat pair timing passes every mode and corner (setup +0.353 ns, hold +0.089 ns) | met (make pair-timing) |
+| Sign-off | SIGNOFF PASS at both levels | arborg_qpe: see runs/21-signoff.rst; arborg_pair: open | open |
 
 ## What is closed and what is open
 
@@ -55,30 +62,33 @@ Closed:
   integration notes (doc/).
 - The C reference model with its test cases, checked against exact rational
   arithmetic and an independent double-precision solve (model/, tests/cases/).
-- The RTL of every unit at full size, with unit testbenches for the FMA lane,
-  the divider, the interfaces and the core (rtl/, tests/unit/).
+- The RTL of every unit at full size, frozen, with unit testbenches for the
+  FMA lane, the divider, the interfaces and the core (rtl/, tests/unit/).
 - The self-checking testbenches of both levels, written from the documents
   (tb/). At the macro level the mutant check passes and coverage is 99.5% of
   lines and 98.8% of branches.
-- The lane count, set by the first synthesis.
 - Constraints for the func and shift modes at both levels; the flow through
-  synthesis, floorplan, scan, power grid, placement, clock trees, routing and
-  GDS; equivalence of the placed netlist against the RTL.
+  synthesis, floorplan, scan, power grid, placement, clock trees, routing,
+  routed repair and GDS; equivalence of the placed netlist against the RTL.
+- arborg_qpe's timing, electrical limits, clock insertion delay and skew caps,
+  idle power, IR drop, DRC and LVS at sign-off.
 - The project's own checks: floorplan and scan targets, scan shift through
   all eight chains, insertion delay and skew, four-state reset, idle power
   ratio, Liberty against STA and flat timing of the pair.
 
 Open:
 
-- The last setup, slew and capacitance misses, and the clock insertion delay
-  over its cap.
-- The rebuilt layout with the renamed clock-trunk nets, and the sign-off
-  checks that the name clash stopped (gatesim, rtl, equiv, structure,
-  crossings, power, ir).
-- A whole `signoff run` of arborg_pair, and its two known misses (hold at the
-  inputs against the engine's Liberty, and the unextracted abutted chain
-  nets, which the flat timing stands in for).
-- RTL freeze.
+- arborg_pair's sign-off. Its slack check times the engines by their Liberty
+  views, which carry the engines' 2.26 ns mean clock arrival, and counts the
+  pair's port budgets from its own registers, of which it has none, so hold at
+  its inputs reads short by that arrival. Its parasitics check counts the 120
+  chain nets, which join abutted pins with no wire, as unextracted. Both rows
+  begin with 'tool:' in signoff/pending, and the flat timing of the pair
+  (make pair-timing) stands in. The pair's mutant figure is below its bar.
+- The insertion delay and skew targets (2.4 and 0.4 ns), which are missed
+  within their caps.
+- IR drop is fed over the whole TopMetal1 pins, not at the crossings of the
+  chip's TopMetal2 straps.
 
 ## Using the repository
 
@@ -88,8 +98,10 @@ The test command is
 
 which runs the model checks, the unit testbenches, the sign-off testbench
 and mutant runs of both levels, the flow through global placement of
-arborg_qpe with its floorplan check, equivalence, and the early sign-off of
-both levels. `.ci/run` installs what it needs and calls it.
+arborg_qpe with its floorplan check, equivalence, the layout to GDS with the
+clock report, the scan shift test and sign-off's slack, electrical, clocks and
+parasitics checks, and the early sign-off of both levels. `.ci/run` installs
+what it needs and calls it.
 
 `make signoff` rebuilds every level to GDS and runs the sign-off command and
 the project's own checks. Stage targets: `make synth`, `floorplan`, `place`,
