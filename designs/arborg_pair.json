@@ -62,6 +62,7 @@
       "+test=resets",
       "+test=abort",
       "+test=cases",
+      "+test=alone",
       "+test=workload"
     ]
   },

@@ -896,6 +896,17 @@ module arborg_pair_tb;
     join
   endtask
 
+  // both engines are the same macro with a fixed schedule, so one problem takes the same iteration on each
+  task automatic expect_equal_iteration_cycles(string label);
+    logic [31:0] values [2];
+    fork
+      read_reg(0, REG_ITER_CYCLES, values[0]);
+      read_reg(1, REG_ITER_CYCLES, values[1]);
+    join
+    check(values[0] === values[1], $sformatf("%s: ITER_CYCLES reads %0d on engine 0 and %0d on engine 1", label,
+                                             values[0], values[1]));
+  endtask
+
   task automatic check_core_registers_zero(int engine, string label);
     expect_reg(engine, REG_STATUS, 32'h0, ~STATUS_WORDS, label);
     expect_reg(engine, REG_ITERATIONS, 32'h0, '1, label);
@@ -1077,6 +1088,7 @@ module arborg_pair_tb;
         expected[0] = problems[k].expected;
         expected[1] = problems[k].expected;
         finish_both(label, expected, seen);
+        expect_equal_iteration_cycles(label);
         $display("%s: outcome %0d and %0d, %0d iterations", label, seen[0].outcome(), seen[1].outcome(),
                  seen[0].value(INDEX_ITERATIONS));
       end
@@ -1084,6 +1096,55 @@ module arborg_pair_tb;
     end
     load_fill_percent = 0;
     result_fill_percent = 0;
+  endtask
+
+  // every small case on each engine alone, on quiet chains: no result word of either engine waits, so both
+  // engines must send the same words, SOLVE_CYCLES included, and read the same ITER_CYCLES
+  task automatic test_alone();
+    string names [$];
+    small_case_names(names);
+    scenarios_planned = names.size();
+    power_on_reset();
+    enable_interrupts();
+    load_fill_percent = 0;
+    result_fill_percent = 0;
+    foreach (names[n]) begin
+      qpe_problem problems [$];
+      read_case_checked(names[n], problems);
+      if (problems.size() == 0) continue;
+
+      // rst_n reaches both engines, so both start the case without stored duals
+      if (problems[0].warm()) hold_core_reset(8);
+
+      foreach (problems[k]) begin
+        qpe_words seen [2];
+        logic [31:0] iteration_cycles [2];
+        string label;
+        int first;
+        first = (n + k) % 2;
+        for (int i = 0; i < 2; i++) begin
+          int engine;
+          engine = (i == 0) ? first : 1 - first;
+          label = $sformatf("%s alone on engine %0d", problems[k].name, engine);
+          solve_one(engine, problems[k], label, seen[engine]);
+          read_reg(engine, REG_ITER_CYCLES, iteration_cycles[engine]);
+        end
+        label = problems[k].name;
+        check(seen[0].value(INDEX_SOLVE_CYCLES) === seen[1].value(INDEX_SOLVE_CYCLES),
+              $sformatf("%s alone: SOLVE_CYCLES word %0d on engine 0 and %0d on engine 1", label,
+                        seen[0].value(INDEX_SOLVE_CYCLES), seen[1].value(INDEX_SOLVE_CYCLES)));
+        // engine 1 is one chain stage (two cycles) further in on the load chain and on the result chain
+        check(last_word_delay(seen[0]) + 4 == last_word_delay(seen[1]),
+              $sformatf("%s alone: last result word %0d cycles after the start word on engine 0, %0d on engine 1",
+                        label, last_word_delay(seen[0]), last_word_delay(seen[1])));
+        check(iteration_cycles[0] === iteration_cycles[1],
+              $sformatf("%s alone: ITER_CYCLES %0d on engine 0 and %0d on engine 1", label, iteration_cycles[0],
+                        iteration_cycles[1]));
+        $display("%s alone: outcome %0d and %0d, SOLVE_CYCLES %0d, ITER_CYCLES %0d", label, seen[0].outcome(),
+                 seen[1].outcome(), seen[0].value(INDEX_SOLVE_CYCLES), iteration_cycles[0]);
+      end
+      scenario_done(names[n]);
+    end
   endtask
 
   // the start of the warm-started workload stream on both engines
@@ -1128,6 +1189,7 @@ module arborg_pair_tb;
           end
         end
       join
+      expect_equal_iteration_cycles(label);
       $display("%s: outcome %0d and %0d, %0d iterations, SOLVE_CYCLES %0d and %0d", label, seen[0].outcome(),
                seen[1].outcome(), seen[0].value(INDEX_ITERATIONS), seen[0].value(INDEX_SOLVE_CYCLES),
                seen[1].value(INDEX_SOLVE_CYCLES));
@@ -1842,7 +1904,7 @@ module arborg_pair_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "dual";
     case (test_name)
       "dual", "swap", "registers": watchdog_slots = 600000;
-      "cases", "resets", "abort": watchdog_slots = 2000000;
+      "cases", "resets", "abort", "alone": watchdog_slots = 2000000;
       "workload": begin
         watchdog_slots = 3000000;
         solve_timeout = 2000000;
@@ -1876,6 +1938,14 @@ module arborg_pair_tb;
     wait (test_started);
     if (test_name == "cases") begin
       test_cases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "alone") begin
+      test_alone();
       finish_run();
     end
   end
