@@ -1,5 +1,7 @@
 include = "signoff/arborg_pair.limits.toml"
 design = "designs/arborg_pair.json"
+# two engines of the specification's planned 34,000 cells; the pair itself adds port buffers only
+cells = 68000
 # The chip divides aclk from clk, so every aclk edge meets a clk edge and the two are timed together
 # (specification, Clocks, resets and modes).
 related_clocks = [["aclk", "clk"]]
@@ -33,10 +35,10 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and stitched inside each engine by the macro's flow"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "board resets, asserted asynchronously and released through qpe_sync inside each engine"
+reason = "board resets, asserted asynchronously and released through qpe_sync inside each engine, whose own sign-off checks them as reset crossings; the pair has no flip-flop of its own"
 
 [[crossing]]
 scheme = "other"
