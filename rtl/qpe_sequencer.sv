@@ -422,6 +422,12 @@ module qpe_sequencer
   logic [31:0] phase_is;
   phase_t      decoded_phase;
 
+`ifndef SYNTHESIS
+  // a simulation that starts from random register values meets the generator's one-hot case before the
+  // first reset, so the copy starts at the idle phase there
+  initial phase_is = 32'd1;
+`endif
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_is <= 32'd1;
