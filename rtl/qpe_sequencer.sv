@@ -419,14 +419,10 @@ module qpe_sequencer
   end
 
   // the generator decodes the phase from a one-hot copy that trails the phase by a cycle
-  logic [31:0] phase_is;
+  // A simulation that starts from random register values meets the generator's one-hot case before the
+  // first reset, so the copy starts at the idle phase. Synthesis leaves the initial value out.
+  logic [31:0] phase_is = 32'd1;
   phase_t      decoded_phase;
-
-`ifndef SYNTHESIS
-  // a simulation that starts from random register values meets the generator's one-hot case before the
-  // first reset, so the copy starts at the idle phase there
-  initial phase_is = 32'd1;
-`endif
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
