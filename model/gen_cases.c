@@ -736,6 +736,54 @@ static void invalid_hessian_case(void)
     expect(test, 1, run_problem(test, 1, &problem)->outcome == QPE_INVALID, "infinite H accepted");
 }
 
+static uint32_t result_data(const struct qpe_result *result, unsigned index)
+{
+    for (int word = 0; word < result->word_count; word++)
+        if (result->words[word].index == index)
+            return result->words[word].data;
+    fail("no result word %02X", index);
+    return 0;
+}
+
+static void signed_zero_bounds_case(void)
+{
+    struct test_case *test = start_case("signed_zero_bounds",
+        "input bounds with hi of -0 or a negative subnormal over lo of +0, -0 or a positive subnormal: valid, and the clipped z is the flushed bound", 1);
+    struct problem_data problem;
+
+    /* every pair is valid because comparisons flush subnormals and take -0 as equal to +0,
+       and g pushes v past one bound */
+    static const struct {
+        int stage;
+        int entry;
+        uint32_t lo;
+        uint32_t hi;
+        double g;
+        uint32_t z;
+    } entries[] = {
+        {1, 3, 0x00000000u, 0x80000000u, -5.0, 0x80000000u},
+        {1, 4, 0x80000000u, 0x80000001u, -5.0, 0x80000000u},
+        {2, 3, 0x00000000u, 0x807FFFFFu, -5.0, 0x80000000u},
+        {2, 4, 0x00400000u, 0x80000000u, 5.0, 0x00000000u},
+        {3, 3, 0x00000000u, 0x80000000u, 5.0, 0x00000000u},
+        {3, 4, 0x00000000u, 0x80000001u, 5.0, 0x00000000u},
+    };
+    enum { ENTRIES = sizeof entries / sizeof entries[0] };
+
+    random_problem(&problem, 4, 3, 2, WIDE);
+    for (int index = 0; index < ENTRIES; index++) {
+        problem.lo[entries[index].stage][entries[index].entry] = entries[index].lo;
+        problem.hi[entries[index].stage][entries[index].entry] = entries[index].hi;
+        problem.g[entries[index].stage][entries[index].entry] = bits(entries[index].g);
+    }
+
+    const struct qpe_result *result = run_problem(test, 0, &problem);
+    expect(test, 0, result->outcome == QPE_CONVERGED && result->iterations > 0, "not converged after an iteration");
+    for (int index = 0; index < ENTRIES; index++)
+        expect(test, 0, result_data(result, 12u * entries[index].stage + entries[index].entry) == entries[index].z,
+               "z is not the flushed bound");
+}
+
 /* table of cases */
 
 static const char *outcome_name(int outcome)
@@ -806,6 +854,7 @@ int main(int argc, char **argv)
     dual_sum_case();
     invalid_hessian_case();
     active_set_case();
+    signed_zero_bounds_case();
 
     write_readme();
     return 0;

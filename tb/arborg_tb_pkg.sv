@@ -392,7 +392,8 @@ package arborg_tb_pkg;
   function automatic void small_case_names(ref string names [$]);
     names = '{"small", "n1", "zero_h", "nan_input", "floor_zero", "clipped_coupling", "g_zero_cold",
               "nonfinite_clip", "warm_after_size_change", "line_search_fail", "iteration_limit",
-              "invalid_checks", "dual_sum_specials", "invalid_hessian", "long_horizon_clipped"};
+              "invalid_checks", "dual_sum_specials", "invalid_hessian", "long_horizon_clipped",
+              "signed_zero_bounds"};
   endfunction
 
 endpackage
