@@ -24,6 +24,16 @@ row was removed (commit 4e64955), and the second run passed::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS arborg_qpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+The RTL then changed for the pair's gate-level check (see the README), with the same netlist and
+layout, and a case was added to the testbenches. A third run failed only design, which refuses the
+``ifndef SYNTHESIS`` guard of the first version of that change. The fourth, on commit 908aca2 with the
+guard replaced by a declaration's initial value, passed again::
+
+    PASS  rtl          7 of 7 items passed, 1134 s
+    PASS  drc          3 of 3 items passed, 1166 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS arborg_qpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Its figures: setup slack +0.357 ns, hold slack +0.090 ns, 28,116 timed endpoints, cell area
 697,290 um2, wire length 3.754 m, power 44.26 mW on the workload at 7.142 ns, iteration margin
 1,462 cycles.

@@ -208,7 +208,25 @@ timer unless a record says otherwise.
      -
      - 0
      - 697,290
+   * - 22-seam-drc
+     - memories 2.88 um off the east edge, uncommitted
+     - GDS, sign-off's slack, electrical, routing and clocks
+     - +0.132 to -0.067
+     -
+     - +0.043 to +0.074
+     -
+     - 0
+     - 695,554 to 699,569
+   * - 23-pair-signoff
+     - 908aca2
+     - SIGNOFF OPEN of arborg_pair
+     - -0.394 (sign-off, tool row)
+     -
+     - -1.793 (sign-off, tool row)
+     -
+     - 15 seam markers
+     - 7,356 (pair's own cells)
 
-runs/signoff.csv holds the main figures of the last whole sign-off run of arborg_qpe. It is written by
-``signoff run signoff/arborg_qpe.toml --record``, and sign-off's record check compares each later run
-against it.
+runs/signoff.csv holds the main figures of the last whole sign-off run of each level. It is written by
+``signoff run signoff/arborg_qpe.toml --record`` and ``signoff run signoff/arborg_pair.toml --record``,
+and sign-off's record check compares each later run against it.

@@ -1,4 +1,17 @@
 name,figure,value
+arborg_pair,cell_area_um2,7355.58
+arborg_pair,core_area_um2,5.08088e+06
+arborg_pair,die_area_um2,5.11182e+06
+arborg_pair,excepted_endpoints,16
+arborg_pair,exceptions,10
+arborg_pair,hold_slack_ns,-1.79312
+arborg_pair,max_delays_ns,47.142
+arborg_pair,period_ns,7.142
+arborg_pair,power_mw,89.3162
+arborg_pair,setup_slack_ns,-0.393513
+arborg_pair,synth_cells,2
+arborg_pair,timed_endpoints,1196
+arborg_pair,wire_length_um,23080.2
 arborg_qpe,bench_idle_end_ns,36338.5
 arborg_qpe,bench_idle_start_ns,628.496
 arborg_qpe,bench_iteration_cycles,34538

@@ -21,13 +21,18 @@ flow/final_image.tcl.*
 with the 120 chain nets meeting at the shared edge and the pair's TopMetal2
 straps. Drawn by flow/pair/image.tcl.*
 
-The design is **not signed off at both levels**. arborg_qpe passes every
-check of a whole `signoff run` but one, whose pending row the run itself
-cleared (runs/21-signoff.rst). arborg_pair is laid out from the macro's views;
-its flat timing passes every mode and corner, and its open items stand in
-signoff/pending with their figures. The RTL is frozen at commit 3d08e71: a
-change to rtl/ from here needs a reason from a report, a review or a failing
-test.
+The design is **not signed off at both levels**. arborg_qpe passes a whole
+`signoff run` (SIGNOFF PASS, runs/21-signoff.rst). arborg_pair is laid out
+from the macro's views and its flat timing passes every mode and corner, but
+its own sign-off run leaves four open rows in signoff/pending, among them DRC
+markers at the seam between the two engines (runs/22-seam-drc.rst).
+
+The RTL was frozen at commit 3d08e71. It has changed once since, for a failing
+sign-off check: the pair's gate-level simulation, which runs the engines as
+RTL from random register values, failed at time 0 on the sequencer's one-hot
+case, and the one-hot phase copy now has an initial value (commits a23b225 and
+190e4a7). Synthesis gives the same netlist byte for byte, so the layout is
+unchanged.
 
 ## Targets and measured results
 
@@ -49,10 +54,10 @@ says otherwise. The run records are in runs/.
 | Mean arrival of aclk against clk | within 0.15 ns | aclk 0.057 ns earlier | met |
 | Idle standard-cell power | at most 15% of full load | 13.19% (4.301 against 32.606 mW, make power-ratio) | met |
 | Static IR drop inside the macro | 2% | 0.07% VDD, 0.11% VSS, fed over the whole TopMetal1 pins | met |
-| DRC and LVS | clean | clean (memories as the kit's black boxes) | met |
+| DRC and LVS | clean | arborg_qpe clean (memories as the kit's black boxes); arborg_pair: 15 nBuLay markers at the seam | met for arborg_qpe, open for the abutted row |
 | Liberty port timing against the macro's STA | within 100 ps | worst 15.7 ps at slow, 13.9 typical, 12.3 fast | met (make check-views) |
 | Two abutted instances, no cells between | chain timing met | flat pair timing passes every mode and corner (setup +0.353 ns, hold +0.089 ns) | met (make pair-timing) |
-| Sign-off | SIGNOFF PASS at both levels | arborg_qpe: see runs/21-signoff.rst; arborg_pair: open | open |
+| Sign-off | SIGNOFF PASS at both levels | arborg_qpe: SIGNOFF PASS, 30 checks; arborg_pair: see runs/23-pair-signoff.rst | met for arborg_qpe, open for arborg_pair |
 
 ## What is closed and what is open
 
@@ -78,13 +83,22 @@ Closed:
 
 Open:
 
-- arborg_pair's sign-off. Its slack check times the engines by their Liberty
-  views, which carry the engines' 2.26 ns mean clock arrival, and counts the
-  pair's port budgets from its own registers, of which it has none, so hold at
-  its inputs reads short by that arrival. Its parasitics check counts the 120
-  chain nets, which join abutted pins with no wire, as unextracted. Both rows
-  begin with 'tool:' in signoff/pending, and the flat timing of the pair
-  (make pair-timing) stands in. The pair's mutant figure is below its bar.
+- arborg_pair's sign-off (runs/23-pair-signoff.rst). Its DRC finds 15
+  markers of rules NBL.b and NBL.d at the seam: the nBuLay that the kit
+  generates under one engine's memories, which stand flush with its east edge,
+  comes within 0.4 um of the next engine's west rows. Moving the memories
+  2.88 um west fixes that, but none of the four layouts made with the move met
+  every clock limit of the engine (runs/22-seam-drc.rst), so an abutted row of
+  this release fails those two rules at every seam.
+- Its slack check times the engines by their Liberty views, which carry the
+  engines' 2.26 ns mean clock arrival, and counts the pair's port budgets from
+  its own registers, of which it has none, so hold at its inputs reads short by
+  that arrival. Its parasitics check counts the 120 chain nets, which join
+  abutted pins with no wire, as unextracted. Both rows begin with 'tool:' in
+  signoff/pending, and the flat timing of the pair (make pair-timing) stands in.
+- The pair's mutant check catches 25 of 30 against a bar of 26. Five survivors
+  change nothing at the pair's ports by a reading of the RTL, and their proofs
+  timed out.
 - The insertion delay and skew targets (2.4 and 0.4 ns), which are missed
   within their caps.
 - IR drop is fed over the whole TopMetal1 pins, not at the crossings of the
