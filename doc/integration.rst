@@ -11,7 +11,8 @@ In this release the memories stand flush with each macro's east edge, and
 the kit's generated nBuLay under them comes within 0.4 um of the well of the
 next macro's west rows, where rules NBL.b and NBL.d of the kit's DRC deck ask
 for 1.5 um and 2.2 um. An abutted row therefore fails those two rules at every
-seam until the memories move 2.88 um west of the east edge.
+seam. Moving the memories 2.88 um west of the east edge would leave 3.27 um of
+PWell there.
 
 Views
 -----

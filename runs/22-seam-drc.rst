@@ -11,9 +11,10 @@ which stand flush with its east edge, carry nBuLay to 0.33 um inside that edge. 
 u_engine1's west rows starts 0.06 um inside the other side. Each engine alone passes drc, because
 nothing stands beyond its edges, but every seam of an abutted row fails.
 
-The fix is to stand both memory groups 2.88 um (six sites) west of the east core edge and to cut the
-row pieces that this leaves east of each memory, so that no cell or fill puts a well there (cut_rows
-with a least row width of 10 um). That leaves 3.27 um of PWell at the seam. It moves every memory, so
+The planned fix is to stand both memory groups 2.88 um (six sites) west of the east core edge and to cut
+the row pieces that this leaves east of each memory, so that no cell or fill puts a well there (cut_rows
+with a least row width of 10 um). By the markers' places that leaves 3.27 um of PWell at the seam; no
+pair was laid out and checked by DRC with it. It moves every memory, so
 the layout was built again from the floorplan (2 min 40 s at 4 threads):
 
 .. list-table::

@@ -87,9 +87,10 @@ Open:
   markers of rules NBL.b and NBL.d at the seam: the nBuLay that the kit
   generates under one engine's memories, which stand flush with its east edge,
   comes within 0.4 um of the next engine's west rows. Moving the memories
-  2.88 um west fixes that, but none of the four layouts made with the move met
-  every clock limit of the engine (runs/22-seam-drc.rst), so an abutted row of
-  this release fails those two rules at every seam.
+  2.88 um west would leave 3.27 um of PWell there, but none of the four engine
+  layouts made with the move met every clock limit (runs/22-seam-drc.rst), and
+  no pair was checked with it, so an abutted row of this release fails those
+  two rules at every seam.
 - Its slack check times the engines by their Liberty views, which carry the
   engines' 2.26 ns mean clock arrival, and counts the pair's port budgets from
   its own registers, of which it has none, so hold at its inputs reads short by
