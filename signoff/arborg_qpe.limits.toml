@@ -89,3 +89,8 @@ against = "mean"
 figure = "iteration_cycle_margin"
 value = "12000 + 24000 / bench_lanes - bench_iteration_cycles"
 min = 0
+
+# outline frozen with the RTL: 1,270.08 x 1,905.12 um (53% utilization, aspect 1.5)
+[[goal]]
+figure = "die_area_um2"
+max = 2419655
