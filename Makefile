@@ -25,7 +25,7 @@ key = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
 SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES),$(RTL_FILES) $(SDC) $(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/config.mk flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl)
-SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_replace.tcl)
+SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/tapcell.tcl flow/scan_replace.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl flow/pdn_check.tcl)
 PLACE_KEY := $(call key,$(PDN_KEY),flow/place.mk flow/scan_stitch.tcl)
 PLACE_CHECK_KEY := $(call key,$(PLACE_KEY),flow/place_check.tcl flow/image.tcl)

@@ -3,6 +3,9 @@ export FLOORPLAN_UTILIZATION = 0.53
 export CORE_ASPECT_RATIO = 1.5
 export MACRO_CHANNEL = 80
 export MACRO_HALO = 5
+export MACRO_EDGE_GAP = 2.88
+export ROW_MIN_WIDTH = 10
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 

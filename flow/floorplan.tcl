@@ -17,34 +17,38 @@ proc sram {role} {
 }
 
 # memories
-# Both groups stand flush with the east core edge. The north group (R0) has its pin edge at the bottom and
-# the south group (MX) at the top, so every pin edge faces the datapath band, and each memory further out
-# keeps a channel above or below its pin edge.
+# Both groups stand at the east core edge. The north group (R0) has its pin edge at the bottom and the south
+# group (MX) at the top, so every pin edge faces the datapath band, and each memory further out keeps a
+# channel above or below its pin edge.
 set master [[sram factor0] getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 set sram_left [expr {$core_right - $sram_width}]
 set step [expr {$sram_height + $channel}]
 
-set y [expr {$core_top - $sram_height}]
+# The kit's deck draws nBuLay under each memory's wells up to 0.33 um inside its outline, and it must keep
+# 2.2 um of PWell from any well beyond the die edge. So both groups stand MACRO_EDGE_GAP off the east edge
+# and off the north and south edges, and the pins keep the places that flush groups gave them.
+set gap $::env(MACRO_EDGE_GAP)
+set y [expr {$core_top - $gap - $sram_height}]
 foreach role {stage0 dual factor1 factor0} {
-  place_macro -macro_name [[sram $role] getName] -location [list $sram_left $y] -orientation R0 -exact
+  place_macro -macro_name [[sram $role] getName] -location [list [expr {$sram_left - $gap}] $y] -orientation R0 -exact
   set y [expr {$y - $step}]
 }
 set band_top [expr {$y + $step}]
 
-set y $core_bottom
+set y [expr {$core_bottom + $gap}]
 foreach role {stage1 primal factor2} {
-  place_macro -macro_name [[sram $role] getName] -location [list $sram_left $y] -orientation MX -exact
+  place_macro -macro_name [[sram $role] getName] -location [list [expr {$sram_left - $gap}] $y] -orientation MX -exact
   set y [expr {$y + $step}]
 }
 set band_bottom [expr {$y - $step + $sram_height}]
-puts [format "floorplan: band %.2f to %.2f um (%.2f um), west strip %.2f um" \
-  $band_bottom $band_top [expr {$band_top - $band_bottom}] [expr {$sram_left - $core_left}]]
+puts [format "floorplan: band %.2f to %.2f um (%.2f um), west strip %.2f um, memories %.2f um off the edges" \
+  $band_bottom $band_top [expr {$band_top - $band_bottom}] [expr {$sram_left - $gap - $core_left}] $gap]
 
 # halos
-# Cells keep off the west side and the outer edge of every memory. The pin edge stays open for the
-# wrapper registers.
+# Cells keep off the west side, the outer edge and the edge gap of every memory. The pin edge stays open
+# for the wrapper registers.
 foreach role {stage0 dual factor1 factor0 stage1 primal factor2} {
   set inst [sram $role]
   $inst setPlacementStatus FIRM
@@ -55,10 +59,13 @@ foreach role {stage0 dual factor1 factor0 stage1 primal factor2} {
   set top [$box yMax]
   set margin [expr {round($halo * $dbu)}]
   odb::dbBlockage_create $block [expr {$left - $margin}] $bottom $left $top
+  if {$right < [$core xMax]} {
+    odb::dbBlockage_create $block $right $bottom [$core xMax] $top
+  }
   if {[$inst getOrient] eq "R0" && $top < [$core yMax]} {
-    odb::dbBlockage_create $block [expr {$left - $margin}] $top $right [expr {min($top + $margin, [$core yMax])}]
+    odb::dbBlockage_create $block [expr {$left - $margin}] $top [$core xMax] [expr {min($top + $margin, [$core yMax])}]
   } elseif {[$inst getOrient] eq "MX" && $bottom > [$core yMin]} {
-    odb::dbBlockage_create $block [expr {$left - $margin}] [expr {max($bottom - $margin, [$core yMin])}] $right $bottom
+    odb::dbBlockage_create $block [expr {$left - $margin}] [expr {max($bottom - $margin, [$core yMin])}] [$core xMax] $bottom
   }
 }
 
@@ -115,7 +122,7 @@ if {[llength $west] != [llength $east]} {
   error "floorplan: [llength $west] west chain pins against [llength $east] east"
 }
 set chain_layer $::env(CHAIN_PIN_LAYER)
-set places [spread [expr {$band_bottom + $channel}] [expr {$band_top - $channel}] [llength $west] \
+set places [spread [expr {$band_bottom - $gap + $channel}] [expr {$band_top + $gap - $channel}] [llength $west] \
   [track_pitch $chain_layer y]]
 foreach west_pin $west east_pin $east y [lreverse $places] {
   place_pin -pin_name $west_pin -layer $chain_layer -location [list $core_left $y] -force_to_die_boundary

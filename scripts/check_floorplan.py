@@ -12,6 +12,9 @@ EAST = ["load_out_", "result_in_"]
 NORTH = ["s_axi_", "irq"]
 SOUTH = ["clk", "aclk", "rst_n", "aresetn", "engine_id", "scan_en", "test_mode", "scan_in", "scan_out"]
 
+NBULAY_INSET_UM = 0.33
+NBL_TO_WELL_UM = 2.2
+
 failures = []
 
 
@@ -43,6 +46,8 @@ def read_lef_sizes(paths):
         for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SITE"]:
                 macro = words[1]
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
@@ -82,6 +87,9 @@ class Def:
             self.pins[name.group(1).replace("\\", "")] = (
                 layer.group(1) if layer else None,
                 (int(place.group(2)) / self.scale, int(place.group(3)) / self.scale) if place else None)
+        self.rows = [(int(x) / self.scale, int(y) / self.scale, int(count), int(step) / self.scale)
+                     for x, y, count, step in re.findall(
+                         r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
         self.layers_used = set(re.findall(r"(?:LAYER|ROUTED|NEW|FIXED)\s+(Metal\d|TopMetal\d)\b", text))
         self.blockages = [[int(value) / self.scale for value in box] for box in re.findall(
             r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", self.section(text, "BLOCKAGES", True))]
@@ -117,6 +125,8 @@ def main():
         target = float(settings["FLOORPLAN_UTILIZATION"]) * 100
         aspect = float(settings["CORE_ASPECT_RATIO"])
         channel = float(settings["MACRO_CHANNEL"])
+        edge_gap = float(settings["MACRO_EDGE_GAP"])
+        row_height = sizes[settings.get("PLACE_SITE", "CoreSite")][1]
         chain_layer = settings["CHAIN_PIN_LAYER"]
     except (OSError, KeyError, ValueError) as error:
         print(f"FAIL cannot read the inputs: {error}")
@@ -157,8 +167,8 @@ def main():
         wanted = "N" if role in NORTH_GROUP else "FS"
         if orient != wanted or status != "FIXED":
             fail(f"memory {role}: {status} {orient}, expected FIXED {wanted}")
-        if abs(x + sram_width - right) > 0.001:
-            fail(f"memory {role}: east edge at {x + sram_width:.3f}, core edge at {right:.3f}")
+        if abs(right - (x + sram_width) - edge_gap) > 0.001:
+            fail(f"memory {role}: east edge {right - x - sram_width:.3f} um from the core edge, {edge_gap} um wanted")
     if len(boxes) == 7:
         band_bottom = boxes["factor2"][3]
         band_top = boxes["factor0"][1]
@@ -173,14 +183,44 @@ def main():
         if narrow:
             fail(f"pin-edge channels under {channel} um: {narrow}")
         else:
-            passed(f"memories flush east, north group R0, south group MX, channels >= {channel} um "
+            passed(f"north group R0, south group MX, channels >= {channel} um "
                    f"(narrowest {min(gap for _, gap in gaps):.2f} um), band {band_bottom:.2f} to {band_top:.2f} um")
         for role, box in boxes.items():
             west_side = [b for b in placed.blockages
                          if abs(b[2] - box[0]) < 0.001 and b[1] <= box[1] + 0.001 and b[3] >= box[3] - 0.001]
             if not west_side:
                 fail(f"memory {role}: no placement blockage along its west side")
-        strip_right = min(box[0] for box in boxes.values())
+        strip_right = min(box[0] for box in boxes.values()) + edge_gap
+
+        # edge keep-outs
+        # The kit's deck draws nBuLay under a memory's wells to NBULAY_INSET_UM inside its outline, and it
+        # must keep NBL_TO_WELL_UM of PWell from a well beyond the die edge.
+        if edge_gap + NBULAY_INSET_UM < NBL_TO_WELL_UM:
+            fail(f"edge gap {edge_gap} um leaves {edge_gap + NBULAY_INSET_UM:.2f} um to the edge, "
+                 f"{NBL_TO_WELL_UM} um needed")
+        outer = {"stage0": top - boxes["stage0"][3], "stage1": boxes["stage1"][1] - bottom}
+        for role, gap in outer.items():
+            if gap < edge_gap - 0.001:
+                fail(f"memory {role}: {gap:.3f} um from the die edge, {edge_gap} um wanted")
+        keepouts = [(box[2], box[1], right, box[3]) for box in boxes.values()]
+        keepouts.append((boxes["stage0"][0], boxes["stage0"][3], right, top))
+        keepouts.append((boxes["stage1"][0], bottom, right, boxes["stage1"][1]))
+        for role, box in boxes.items():
+            east_side = [b for b in placed.blockages if b[0] <= box[2] + 0.001 and b[2] >= right - 0.001
+                         and b[1] <= box[1] + 0.001 and b[3] >= box[3] - 0.001]
+            if not east_side:
+                fail(f"memory {role}: no placement blockage over its east edge gap")
+        crossing = []
+        for x, y, count, step in placed.rows:
+            for keepout in keepouts:
+                if (x < keepout[2] - 0.001 and x + count * step > keepout[0] + 0.001
+                        and y < keepout[3] - 0.001 and y + row_height > keepout[1] + 0.001):
+                    crossing.append(f"row at ({x:.2f}, {y:.2f})")
+        if crossing:
+            fail(f"{len(crossing)} rows reach into the edge gaps, first {crossing[0]}")
+        elif not [gap for gap in outer.values() if gap < edge_gap - 0.001]:
+            passed(f"edge gaps of at least {edge_gap} um east, north and south of the memories, "
+                   f"{edge_gap + NBULAY_INSET_UM:.2f} um from nBuLay to the edge, blocked and free of rows")
     else:
         band_bottom, band_top, strip_right = bottom, top, right
 
