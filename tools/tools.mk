@@ -39,13 +39,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 
 # clock tree
 # The tree builder's own options: the platform's fanout limit of 8 binds the clock nets too, so leaves
-# drive 8 pins at most; the skew bound keeps the builder from spending skew on timing; and the slew aim at
-# the register pins is 0.12 ns, with which the routed tree of runs/20-closure.rst needed no routed clock
-# repair and kept its insertion delay.
-export CTS_ARGS := -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.12
+# drive 8 pins at most; a leaf cluster spans 100 um at most, less than a memory's height, so that no leaf
+# net serves the channels on both sides of a memory; the skew bound keeps the builder from spending skew
+# on timing; and the slew aim at the register pins is 0.12 ns.
+export CTS_ARGS := -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.3 -max_slew 0.12
 
-# The router's own clock and timing repairs run as the hook after detailed routing.
+# The router's own timing repair runs as the hook after detailed routing.
 export POST_DETAIL_ROUTE_TCL := $(abspath tools/hooks/route_clock.tcl)
+
+# The ECO stage's timing repair is the router's own routed repair.
+ECO_REPAIR_TCL := tools/hooks/eco_repair.tcl
 
 define run_pnr
 	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit $(1)

@@ -1,11 +1,8 @@
-# routed clock trees, evened out against the skew target and routed and extracted again
-repair_clock_tree -max_skew $::env(CLOCK_SKEW_TARGET) -judge_by skew -rounds 3 \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
-
 # port budgets after the routed tree
 # The constraints count port budgets from a register whose clock arrives at the mean, chosen when they
-# are read. The routed clock repair moves the arrivals, so the extraction goes to the timer and the
-# constraints are read again before the routed repair, as sign-off reads them on the final layout.
+# are read. Routing moves the arrivals from the tree builder's estimate, so the extraction goes to the
+# timer and the constraints are read again before the routed repair, as sign-off reads them on the final
+# layout.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC)
