@@ -18,6 +18,7 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 include model/model.mk
+include flow/eco.mk
 
 # Each stage is keyed on the content of its inputs and on the key of the stage before it, so that a
 # changed file reruns its own stage and those after it, whatever the file dates say.
@@ -33,9 +34,11 @@ CTS_KEY := $(call key,$(PLACE_CHECK_KEY),flow/cts.mk flow/clock_trunk.tcl flow/c
   flow/stage_report.tcl)
 GRT_KEY := $(call key,$(CTS_KEY),flow/route.mk flow/route_layers.tcl)
 ROUTE_KEY := $(call key,$(GRT_KEY),flow/route.mk tools/hooks/route_clock.tcl)
-FINAL_KEY := $(call key,$(ROUTE_KEY),flow/final_image.tcl)
+ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.mk flow/eco.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/route_layers.tcl \
+  $(ECO_REPAIR_TCL))
+FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 
-.PHONY: ci synth netlist floorplan place cts grt route final equivalence check-floorplan ci-flow clean-flow signoff \
+.PHONY: ci synth netlist floorplan place cts grt route eco final equivalence check-floorplan ci-flow clean-flow signoff \
   clock-report scan-sim
 
 # the README's test command: every check of a landing
@@ -52,6 +55,7 @@ place: $(STAMPS)/place-check-$(PLACE_CHECK_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 grt: $(STAMPS)/grt-$(GRT_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
+eco: $(STAMPS)/eco-$(ECO_KEY)
 final: $(STAMPS)/final-$(FINAL_KEY)
 
 ci-flow:
@@ -148,15 +152,30 @@ $(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	$(call stage_report,5_1_grt,5_1_grt.sdc,global_routing,grt)
 	touch $@
 
-# detailed route, antenna repair and fill cells
+# detailed route and antenna repair
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	rm -f $(STAMPS)/route-*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/routed.odb
+	$(ORFS) do-5_2_route
+	cp $(ORFS_RESULTS)/5_2_route.odb $(BUILD)/routed.odb
+	touch $@
+
+# ECO on the routed database, then fill cells
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco-*
+	$(ECO_ENV) ECO_INPUT=$(abspath $(BUILD))/routed.odb ECO_OUTPUT=$(abspath $(BUILD))/eco.odb \
+	  ECO_REPORT=$(abspath $(BUILD))/eco_report.txt ECO_SPEF=$(abspath $(BUILD))/eco.spef \
+	  ECO_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef" \
+	  SLOW_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIB)" \
+	  FUNCTIONAL_SDC=$(abspath $(SDC)) ECO_LAYER_RC=flow/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SRAM_NAME=$(SRAM_NAME) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) $(call run_pnr,flow/eco.tcl) > $(BUILD)/eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/eco.log; exit 1; }
+	cat $(BUILD)/eco_report.txt
+	cp $(BUILD)/eco.odb $(ORFS_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # final report, views, stream and picture
-$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	rm -f $(STAMPS)/final-*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb

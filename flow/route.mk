@@ -5,10 +5,10 @@ export CLOCK_MAX_LAYER = TopMetal1
 export TOP_LAYER_ADJUSTMENT = 0.3
 export TOP_LAYER_MEMORY_ADJUSTMENT = 0.5
 
-# detailed route
-# The clock trees are evened out once more on their routed wires, which move skew by up to 0.3 ns from the
-# tree's own estimate.
-export CLOCK_SKEW_TARGET = 0.4
+# Setup reads about 0.6 ns worse on global routes than on the routed wires, and a repair there strung
+# 34 buffers on the core reset's recovery paths, which the routed repair could not take back
+# (runs/24-edge-gaps-and-eco.rst). Repair waits for the routed wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # fill and stream
 # Decap cells break the Metal1 spacing rule in this kit, so the rows are filled with plain fill cells.

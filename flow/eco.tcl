@@ -1,0 +1,275 @@
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+source $::env(ECO_LAYER_RC)
+foreach script $::env(ECO_ROUTE_SCRIPTS) {
+  source $script
+}
+remove_fillers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(ECO_REPORT) w]
+
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+# One nominal extraction, read at each corner with sign-off's capacitance factor.
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(ECO_SPEF)
+  write_spef $spef
+  set file [open $spef]
+  set nominal [read $file]
+  close $file
+  foreach {corner factor} $::env(CORNER_CAPACITANCE) {
+    set file [open [file rootname $spef]_$corner.spef w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $factor PF"]
+    close $file
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean_arrival {clock} {
+  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] { arrival $pin }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc clock_figures {} {
+  set arrivals {}
+  foreach clock {clk aclk} {
+    lappend arrivals {*}[lmap pin [all_registers -clock $clock -clock_pins] { arrival $pin }]
+  }
+  return [format "insertion %.3f ns, skew %.3f ns, aclk mean minus clk %+.3f ns" \
+    [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+    [expr {[mean_arrival aclk] - [mean_arrival clk]}]]
+}
+
+proc timing_figures {} {
+  return [format "setup %.3f ns, hold %.3f ns, %d pins over the flow slew limit" [sta::worst_slack -max] [sta::worst_slack -min] \
+    [sta::max_slew_violation_count]]
+}
+
+proc cell_delay {inst} {
+  set in [arrival [get_pins [get_full_name $inst]/A]]
+  set out [arrival [get_pins [get_full_name $inst]/X]]
+  return [expr {$out - $in}]
+}
+
+# New and resized cells are legalized alone, and every net whose pins moved is routed again.
+proc route_edits {} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+  foreach inst $::edited {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $moved {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $::edited {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  set ::edited {}
+}
+
+set ::edited {}
+extract
+note "routed database: [clock_figures]"
+note "routed database: [timing_figures]"
+
+# clock trims
+# The tree is balanced on placement estimates, so its routed arrivals stray. Each round measures the
+# extracted tree and trims it: a delay cell before sinks that lead the clk mean, a larger driver for sinks
+# that lag it, the aclk root chain extended or resized until the two means meet, and a larger cell for
+# each clock buffer with a slow edge.
+lassign $::env(ECO_DELAY_CELLS) coarse_cell fine_cell
+set sizes $::env(ECO_CLOCK_SIZES)
+for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
+  global_route -start_incremental
+  set clk_mean [mean_arrival clk]
+  set changes 0
+
+  # early sinks
+  # Sinks that lead the clk mean get a delay cell before them, one for each net that drives them. The
+  # memories' clock pins, which hang straight off their gates, have the tighter bound.
+  set early [dict create]
+  set late [dict create]
+  foreach clock {clk aclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set lead [expr {$clk_mean - [arrival $pin]}]
+      set memory [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_NAME)}]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {$lead > ($memory ? $::env(ECO_MEMORY_LEAD) : $::env(ECO_EARLY_LEAD))} {
+        dict lappend early $net [list $pin $lead]
+      } elseif {-$lead > $::env(ECO_LATE_LAG)} {
+        dict lappend late $net [list $pin $lead]
+      }
+    }
+  }
+  dict for {net sinks} $early {
+    set pins [lmap sink $sinks { lindex $sink 0 }]
+    set lead [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 1 }]]
+    set type [expr {$lead > $::env(ECO_COARSE_STEP) ? $coarse_cell : $fine_cell}]
+    set buffer [insert_buffer -buffer_cell $type -load_pins $pins -buffer_name clock_trim -net_name clock_trim]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setDoNotTouch 1
+    lappend ::edited $inst
+    # a delay cell drives one pin at most, so a group gets a buffer behind it
+    if {$type eq $coarse_cell && [llength $pins] > 1} {
+      set buffer [insert_buffer -buffer_cell $::env(ECO_TRIM_DRIVER) -load_pins $pins -buffer_name clock_trim \
+        -net_name clock_trim]
+      set inst [$block findInst [get_full_name $buffer]]
+      $inst setDoNotTouch 1
+      lappend ::edited $inst
+    }
+    incr changes
+    note [format "round %d: %s before %d sinks of %s, which lead the clk mean by %.3f ns or more" $round $type \
+      [llength $pins] $net $lead]
+  }
+
+  # late sinks
+  # The cell that drives sinks which lag the clk mean takes the next size up.
+  dict for {net sinks} $late {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set inst [$block findInst [get_full_name $driver]]
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $sizes $master]
+    if {$step < 0 || $step == [llength $sizes] - 1 || $inst in $::edited} {
+      continue
+    }
+    set lag [tcl::mathfunc::max {*}[lmap sink $sinks { expr {-[lindex $sink 1]} }]]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster [lindex $sizes [expr {$step + 1}]]]
+    $inst setDoNotTouch $touch
+    lappend ::edited $inst
+    incr changes
+    note [format "round %d: %s resized to %s, its sinks up to %.3f ns after the clk mean" $round \
+      [$inst getName] [lindex $sizes [expr {$step + 1}]] $lag]
+  }
+
+  # aclk root chain
+  set gap [expr {$clk_mean - [mean_arrival aclk]}]
+  if {$gap > $::env(ECO_ACLK_TOLERANCE)} {
+    set type [expr {$gap > $::env(ECO_COARSE_STEP) ? $coarse_cell : $fine_cell}]
+    set buffer [insert_buffer -buffer_cell $type -net $::env(CLOCK_BALANCE_PORT) -buffer_name aclk_delay \
+      -net_name aclk_delay]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setDoNotTouch 1
+    lappend ::edited $inst
+    incr changes
+    note [format "round %d: %s added at the aclk port, aclk %.3f ns before the clk mean" $round $type $gap]
+  } elseif {$gap < -$::env(ECO_ACLK_TOLERANCE)} {
+    # The chain's cell whose delay, swapped for the fine cell's, best takes up the gap is resized.
+    set best {}
+    set best_error 1e9
+    foreach inst [get_cells aclk_delay*] {
+      if {[get_property $inst ref_name] ne $coarse_cell} {
+        continue
+      }
+      set saving [expr {[cell_delay $inst] * (1.0 - $::env(ECO_FINE_SHARE))}]
+      set error [expr {abs(-$gap - $saving)}]
+      if {$error < $best_error} {
+        set best $inst
+        set best_error $error
+      }
+    }
+    if {$best ne {}} {
+      set inst [$block findInst [get_full_name $best]]
+      $inst setDoNotTouch 0
+      $inst swapMaster [$db findMaster $fine_cell]
+      $inst setDoNotTouch 1
+      lappend ::edited $inst
+      incr changes
+      note [format "round %d: %s resized to %s, aclk %.3f ns after the clk mean" $round [get_full_name $best] \
+        $fine_cell [expr {-$gap}]]
+    }
+  }
+
+  # slow clock edges
+  # Clock buffers with a slow edge, and the drivers of sinks that see one, take the next size up.
+  set drivers {}
+  foreach clock {clk aclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+        set net [get_nets -of_objects $pin]
+        lappend drivers [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [get_property [get_pins [$inst getName]/X] slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      lappend drivers [$inst getName]
+    }
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $sizes $master]
+    if {$step < 0 || $step == [llength $sizes] - 1 || $inst in $::edited} {
+      continue
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster [lindex $sizes [expr {$step + 1}]]]
+    $inst setDoNotTouch $touch
+    lappend ::edited $inst
+    incr changes
+    note [format "round %d: %s resized to %s for a slow clock edge" $round $name [lindex $sizes [expr {$step + 1}]]]
+  }
+
+  if {!$changes} {
+    global_route -end_incremental
+    note "round $round: the clock trees need no trim"
+    break
+  }
+  route_edits
+  extract
+  note "round $round: [clock_figures]"
+}
+
+# timing repair
+# Slew, load, setup and hold left on the routed wires, the hold of the delayed memory clocks among them,
+# go to the router's own routed repair, which routes and extracts each round again.
+source $::env(ECO_REPAIR_TCL)
+extract
+note "after the stage: [clock_figures]"
+note "after the stage: [timing_figures]"
+close $report
+
+write_db $::env(ECO_OUTPUT)
