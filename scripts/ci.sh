@@ -56,6 +56,7 @@ step equivalence make equivalence
 # layout to GDS, with the project's clock and scan checks and sign-off's timing checks
 step layout make final
 step clock-report make clock-report
+step ir-sources make ir-sources
 step scan-shift make scan-sim
 step timing-arborg_qpe signoff_step "$logs/timing-arborg_qpe" signoff/arborg_qpe.toml --only slack,electrical,clocks,parasitics \
   --out build/signoff/ci-timing

@@ -41,6 +41,7 @@ step views make views
 step signoff-arborg_qpe signoff_step signoff/arborg_qpe.toml
 step floorplan-check make check-floorplan
 step clock-report make clock-report
+step ir-sources make ir-sources
 step scan-shift make scan-sim
 step reset-check make reset-check CHECK_NETLIST=$qpe/final.v
 step power-ratio make power-ratio CHECK_NETLIST=$qpe/final.v CHECK_SPEF=$qpe/final_report.spef

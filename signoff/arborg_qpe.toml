@@ -55,6 +55,227 @@ reason = "test_mode bypasses the reset synchronizers so that scan controls the r
 
 [power]
 workload = "test=workload"
+# feed points, written by scripts/ir_sources.py from the layout's TopMetal1 straps and the chip's TopMetal2 straps
+# (pitch 75.6 um, VDD at 69.14 um and VSS at 31.34 um from the south edge)
+sources.VDD = [
+  ["TopMetal1", 13.60, 69.14], ["TopMetal1", 13.60, 144.74], ["TopMetal1", 13.60, 220.34], ["TopMetal1", 13.60, 295.94],
+  ["TopMetal1", 13.60, 371.54], ["TopMetal1", 13.60, 447.14], ["TopMetal1", 13.60, 522.74], ["TopMetal1", 13.60, 598.34],
+  ["TopMetal1", 13.60, 673.94], ["TopMetal1", 13.60, 749.54], ["TopMetal1", 13.60, 825.14], ["TopMetal1", 13.60, 900.74],
+  ["TopMetal1", 13.60, 976.34], ["TopMetal1", 13.60, 1051.94], ["TopMetal1", 13.60, 1127.54], ["TopMetal1", 13.60, 1203.14],
+  ["TopMetal1", 13.60, 1278.74], ["TopMetal1", 13.60, 1354.34], ["TopMetal1", 13.60, 1429.94], ["TopMetal1", 13.60, 1505.54],
+  ["TopMetal1", 13.60, 1581.14], ["TopMetal1", 13.60, 1656.74], ["TopMetal1", 13.60, 1732.34], ["TopMetal1", 13.60, 1807.94],
+  ["TopMetal1", 13.60, 1883.54], ["TopMetal1", 89.20, 69.14], ["TopMetal1", 89.20, 144.74], ["TopMetal1", 89.20, 220.34],
+  ["TopMetal1", 89.20, 295.94], ["TopMetal1", 89.20, 371.54], ["TopMetal1", 89.20, 447.14], ["TopMetal1", 89.20, 522.74],
+  ["TopMetal1", 89.20, 598.34], ["TopMetal1", 89.20, 673.94], ["TopMetal1", 89.20, 749.54], ["TopMetal1", 89.20, 825.14],
+  ["TopMetal1", 89.20, 900.74], ["TopMetal1", 89.20, 976.34], ["TopMetal1", 89.20, 1051.94], ["TopMetal1", 89.20, 1127.54],
+  ["TopMetal1", 89.20, 1203.14], ["TopMetal1", 89.20, 1278.74], ["TopMetal1", 89.20, 1354.34], ["TopMetal1", 89.20, 1429.94],
+  ["TopMetal1", 89.20, 1505.54], ["TopMetal1", 89.20, 1581.14], ["TopMetal1", 89.20, 1656.74], ["TopMetal1", 89.20, 1732.34],
+  ["TopMetal1", 89.20, 1807.94], ["TopMetal1", 89.20, 1883.54], ["TopMetal1", 164.80, 69.14], ["TopMetal1", 164.80, 144.74],
+  ["TopMetal1", 164.80, 220.34], ["TopMetal1", 164.80, 295.94], ["TopMetal1", 164.80, 371.54], ["TopMetal1", 164.80, 447.14],
+  ["TopMetal1", 164.80, 522.74], ["TopMetal1", 164.80, 598.34], ["TopMetal1", 164.80, 673.94], ["TopMetal1", 164.80, 749.54],
+  ["TopMetal1", 164.80, 825.14], ["TopMetal1", 164.80, 900.74], ["TopMetal1", 164.80, 976.34], ["TopMetal1", 164.80, 1051.94],
+  ["TopMetal1", 164.80, 1127.54], ["TopMetal1", 164.80, 1203.14], ["TopMetal1", 164.80, 1278.74], ["TopMetal1", 164.80, 1354.34],
+  ["TopMetal1", 164.80, 1429.94], ["TopMetal1", 164.80, 1505.54], ["TopMetal1", 164.80, 1581.14], ["TopMetal1", 164.80, 1656.74],
+  ["TopMetal1", 164.80, 1732.34], ["TopMetal1", 164.80, 1807.94], ["TopMetal1", 164.80, 1883.54], ["TopMetal1", 240.40, 69.14],
+  ["TopMetal1", 240.40, 144.74], ["TopMetal1", 240.40, 220.34], ["TopMetal1", 240.40, 295.94], ["TopMetal1", 240.40, 371.54],
+  ["TopMetal1", 240.40, 447.14], ["TopMetal1", 240.40, 522.74], ["TopMetal1", 240.40, 598.34], ["TopMetal1", 240.40, 673.94],
+  ["TopMetal1", 240.40, 749.54], ["TopMetal1", 240.40, 825.14], ["TopMetal1", 240.40, 900.74], ["TopMetal1", 240.40, 976.34],
+  ["TopMetal1", 240.40, 1051.94], ["TopMetal1", 240.40, 1127.54], ["TopMetal1", 240.40, 1203.14], ["TopMetal1", 240.40, 1278.74],
+  ["TopMetal1", 240.40, 1354.34], ["TopMetal1", 240.40, 1429.94], ["TopMetal1", 240.40, 1505.54], ["TopMetal1", 240.40, 1581.14],
+  ["TopMetal1", 240.40, 1656.74], ["TopMetal1", 240.40, 1732.34], ["TopMetal1", 240.40, 1807.94], ["TopMetal1", 240.40, 1883.54],
+  ["TopMetal1", 316.00, 69.14], ["TopMetal1", 316.00, 144.74], ["TopMetal1", 316.00, 220.34], ["TopMetal1", 316.00, 295.94],
+  ["TopMetal1", 316.00, 371.54], ["TopMetal1", 316.00, 447.14], ["TopMetal1", 316.00, 522.74], ["TopMetal1", 316.00, 598.34],
+  ["TopMetal1", 316.00, 673.94], ["TopMetal1", 316.00, 749.54], ["TopMetal1", 316.00, 825.14], ["TopMetal1", 316.00, 900.74],
+  ["TopMetal1", 316.00, 976.34], ["TopMetal1", 316.00, 1051.94], ["TopMetal1", 316.00, 1127.54], ["TopMetal1", 316.00, 1203.14],
+  ["TopMetal1", 316.00, 1278.74], ["TopMetal1", 316.00, 1354.34], ["TopMetal1", 316.00, 1429.94], ["TopMetal1", 316.00, 1505.54],
+  ["TopMetal1", 316.00, 1581.14], ["TopMetal1", 316.00, 1656.74], ["TopMetal1", 316.00, 1732.34], ["TopMetal1", 316.00, 1807.94],
+  ["TopMetal1", 316.00, 1883.54], ["TopMetal1", 391.60, 69.14], ["TopMetal1", 391.60, 144.74], ["TopMetal1", 391.60, 220.34],
+  ["TopMetal1", 391.60, 295.94], ["TopMetal1", 391.60, 371.54], ["TopMetal1", 391.60, 447.14], ["TopMetal1", 391.60, 522.74],
+  ["TopMetal1", 391.60, 598.34], ["TopMetal1", 391.60, 673.94], ["TopMetal1", 391.60, 749.54], ["TopMetal1", 391.60, 825.14],
+  ["TopMetal1", 391.60, 900.74], ["TopMetal1", 391.60, 976.34], ["TopMetal1", 391.60, 1051.94], ["TopMetal1", 391.60, 1127.54],
+  ["TopMetal1", 391.60, 1203.14], ["TopMetal1", 391.60, 1278.74], ["TopMetal1", 391.60, 1354.34], ["TopMetal1", 391.60, 1429.94],
+  ["TopMetal1", 391.60, 1505.54], ["TopMetal1", 391.60, 1581.14], ["TopMetal1", 391.60, 1656.74], ["TopMetal1", 391.60, 1732.34],
+  ["TopMetal1", 391.60, 1807.94], ["TopMetal1", 391.60, 1883.54], ["TopMetal1", 467.20, 69.14], ["TopMetal1", 467.20, 144.74],
+  ["TopMetal1", 467.20, 220.34], ["TopMetal1", 467.20, 295.94], ["TopMetal1", 467.20, 371.54], ["TopMetal1", 467.20, 447.14],
+  ["TopMetal1", 467.20, 522.74], ["TopMetal1", 467.20, 598.34], ["TopMetal1", 467.20, 673.94], ["TopMetal1", 467.20, 749.54],
+  ["TopMetal1", 467.20, 825.14], ["TopMetal1", 467.20, 900.74], ["TopMetal1", 467.20, 976.34], ["TopMetal1", 467.20, 1051.94],
+  ["TopMetal1", 467.20, 1127.54], ["TopMetal1", 467.20, 1203.14], ["TopMetal1", 467.20, 1278.74], ["TopMetal1", 467.20, 1354.34],
+  ["TopMetal1", 467.20, 1429.94], ["TopMetal1", 467.20, 1505.54], ["TopMetal1", 467.20, 1581.14], ["TopMetal1", 467.20, 1656.74],
+  ["TopMetal1", 467.20, 1732.34], ["TopMetal1", 467.20, 1807.94], ["TopMetal1", 467.20, 1883.54], ["TopMetal1", 542.80, 69.14],
+  ["TopMetal1", 542.80, 144.74], ["TopMetal1", 542.80, 220.34], ["TopMetal1", 542.80, 295.94], ["TopMetal1", 542.80, 371.54],
+  ["TopMetal1", 542.80, 447.14], ["TopMetal1", 542.80, 522.74], ["TopMetal1", 542.80, 598.34], ["TopMetal1", 542.80, 673.94],
+  ["TopMetal1", 542.80, 749.54], ["TopMetal1", 542.80, 825.14], ["TopMetal1", 542.80, 900.74], ["TopMetal1", 542.80, 976.34],
+  ["TopMetal1", 542.80, 1051.94], ["TopMetal1", 542.80, 1127.54], ["TopMetal1", 542.80, 1203.14], ["TopMetal1", 542.80, 1278.74],
+  ["TopMetal1", 542.80, 1354.34], ["TopMetal1", 542.80, 1429.94], ["TopMetal1", 542.80, 1505.54], ["TopMetal1", 542.80, 1581.14],
+  ["TopMetal1", 542.80, 1656.74], ["TopMetal1", 542.80, 1732.34], ["TopMetal1", 542.80, 1807.94], ["TopMetal1", 542.80, 1883.54],
+  ["TopMetal1", 618.40, 69.14], ["TopMetal1", 618.40, 144.74], ["TopMetal1", 618.40, 220.34], ["TopMetal1", 618.40, 295.94],
+  ["TopMetal1", 618.40, 371.54], ["TopMetal1", 618.40, 447.14], ["TopMetal1", 618.40, 522.74], ["TopMetal1", 618.40, 598.34],
+  ["TopMetal1", 618.40, 673.94], ["TopMetal1", 618.40, 749.54], ["TopMetal1", 618.40, 825.14], ["TopMetal1", 618.40, 900.74],
+  ["TopMetal1", 618.40, 976.34], ["TopMetal1", 618.40, 1051.94], ["TopMetal1", 618.40, 1127.54], ["TopMetal1", 618.40, 1203.14],
+  ["TopMetal1", 618.40, 1278.74], ["TopMetal1", 618.40, 1354.34], ["TopMetal1", 618.40, 1429.94], ["TopMetal1", 618.40, 1505.54],
+  ["TopMetal1", 618.40, 1581.14], ["TopMetal1", 618.40, 1656.74], ["TopMetal1", 618.40, 1732.34], ["TopMetal1", 618.40, 1807.94],
+  ["TopMetal1", 618.40, 1883.54], ["TopMetal1", 694.00, 69.14], ["TopMetal1", 694.00, 144.74], ["TopMetal1", 694.00, 220.34],
+  ["TopMetal1", 694.00, 295.94], ["TopMetal1", 694.00, 371.54], ["TopMetal1", 694.00, 447.14], ["TopMetal1", 694.00, 522.74],
+  ["TopMetal1", 694.00, 598.34], ["TopMetal1", 694.00, 673.94], ["TopMetal1", 694.00, 749.54], ["TopMetal1", 694.00, 825.14],
+  ["TopMetal1", 694.00, 900.74], ["TopMetal1", 694.00, 976.34], ["TopMetal1", 694.00, 1051.94], ["TopMetal1", 694.00, 1127.54],
+  ["TopMetal1", 694.00, 1203.14], ["TopMetal1", 694.00, 1278.74], ["TopMetal1", 694.00, 1354.34], ["TopMetal1", 694.00, 1429.94],
+  ["TopMetal1", 694.00, 1505.54], ["TopMetal1", 694.00, 1581.14], ["TopMetal1", 694.00, 1656.74], ["TopMetal1", 694.00, 1732.34],
+  ["TopMetal1", 694.00, 1807.94], ["TopMetal1", 694.00, 1883.54], ["TopMetal1", 769.60, 69.14], ["TopMetal1", 769.60, 144.74],
+  ["TopMetal1", 769.60, 220.34], ["TopMetal1", 769.60, 295.94], ["TopMetal1", 769.60, 371.54], ["TopMetal1", 769.60, 447.14],
+  ["TopMetal1", 769.60, 522.74], ["TopMetal1", 769.60, 598.34], ["TopMetal1", 769.60, 673.94], ["TopMetal1", 769.60, 749.54],
+  ["TopMetal1", 769.60, 825.14], ["TopMetal1", 769.60, 900.74], ["TopMetal1", 769.60, 976.34], ["TopMetal1", 769.60, 1051.94],
+  ["TopMetal1", 769.60, 1127.54], ["TopMetal1", 769.60, 1203.14], ["TopMetal1", 769.60, 1278.74], ["TopMetal1", 769.60, 1354.34],
+  ["TopMetal1", 769.60, 1429.94], ["TopMetal1", 769.60, 1505.54], ["TopMetal1", 769.60, 1581.14], ["TopMetal1", 769.60, 1656.74],
+  ["TopMetal1", 769.60, 1732.34], ["TopMetal1", 769.60, 1807.94], ["TopMetal1", 769.60, 1883.54], ["TopMetal1", 845.20, 69.14],
+  ["TopMetal1", 845.20, 144.74], ["TopMetal1", 845.20, 220.34], ["TopMetal1", 845.20, 295.94], ["TopMetal1", 845.20, 371.54],
+  ["TopMetal1", 845.20, 447.14], ["TopMetal1", 845.20, 522.74], ["TopMetal1", 845.20, 598.34], ["TopMetal1", 845.20, 673.94],
+  ["TopMetal1", 845.20, 749.54], ["TopMetal1", 845.20, 825.14], ["TopMetal1", 845.20, 900.74], ["TopMetal1", 845.20, 976.34],
+  ["TopMetal1", 845.20, 1051.94], ["TopMetal1", 845.20, 1127.54], ["TopMetal1", 845.20, 1203.14], ["TopMetal1", 845.20, 1278.74],
+  ["TopMetal1", 845.20, 1354.34], ["TopMetal1", 845.20, 1429.94], ["TopMetal1", 845.20, 1505.54], ["TopMetal1", 845.20, 1581.14],
+  ["TopMetal1", 845.20, 1656.74], ["TopMetal1", 845.20, 1732.34], ["TopMetal1", 845.20, 1807.94], ["TopMetal1", 845.20, 1883.54],
+  ["TopMetal1", 920.80, 69.14], ["TopMetal1", 920.80, 144.74], ["TopMetal1", 920.80, 220.34], ["TopMetal1", 920.80, 295.94],
+  ["TopMetal1", 920.80, 371.54], ["TopMetal1", 920.80, 447.14], ["TopMetal1", 920.80, 522.74], ["TopMetal1", 920.80, 598.34],
+  ["TopMetal1", 920.80, 673.94], ["TopMetal1", 920.80, 749.54], ["TopMetal1", 920.80, 825.14], ["TopMetal1", 920.80, 900.74],
+  ["TopMetal1", 920.80, 976.34], ["TopMetal1", 920.80, 1051.94], ["TopMetal1", 920.80, 1127.54], ["TopMetal1", 920.80, 1203.14],
+  ["TopMetal1", 920.80, 1278.74], ["TopMetal1", 920.80, 1354.34], ["TopMetal1", 920.80, 1429.94], ["TopMetal1", 920.80, 1505.54],
+  ["TopMetal1", 920.80, 1581.14], ["TopMetal1", 920.80, 1656.74], ["TopMetal1", 920.80, 1732.34], ["TopMetal1", 920.80, 1807.94],
+  ["TopMetal1", 920.80, 1883.54], ["TopMetal1", 996.40, 69.14], ["TopMetal1", 996.40, 144.74], ["TopMetal1", 996.40, 220.34],
+  ["TopMetal1", 996.40, 295.94], ["TopMetal1", 996.40, 371.54], ["TopMetal1", 996.40, 447.14], ["TopMetal1", 996.40, 522.74],
+  ["TopMetal1", 996.40, 598.34], ["TopMetal1", 996.40, 673.94], ["TopMetal1", 996.40, 749.54], ["TopMetal1", 996.40, 825.14],
+  ["TopMetal1", 996.40, 900.74], ["TopMetal1", 996.40, 976.34], ["TopMetal1", 996.40, 1051.94], ["TopMetal1", 996.40, 1127.54],
+  ["TopMetal1", 996.40, 1203.14], ["TopMetal1", 996.40, 1278.74], ["TopMetal1", 996.40, 1354.34], ["TopMetal1", 996.40, 1429.94],
+  ["TopMetal1", 996.40, 1505.54], ["TopMetal1", 996.40, 1581.14], ["TopMetal1", 996.40, 1656.74], ["TopMetal1", 996.40, 1732.34],
+  ["TopMetal1", 996.40, 1807.94], ["TopMetal1", 996.40, 1883.54], ["TopMetal1", 1072.00, 69.14], ["TopMetal1", 1072.00, 144.74],
+  ["TopMetal1", 1072.00, 220.34], ["TopMetal1", 1072.00, 295.94], ["TopMetal1", 1072.00, 371.54], ["TopMetal1", 1072.00, 447.14],
+  ["TopMetal1", 1072.00, 522.74], ["TopMetal1", 1072.00, 598.34], ["TopMetal1", 1072.00, 673.94], ["TopMetal1", 1072.00, 749.54],
+  ["TopMetal1", 1072.00, 825.14], ["TopMetal1", 1072.00, 900.74], ["TopMetal1", 1072.00, 976.34], ["TopMetal1", 1072.00, 1051.94],
+  ["TopMetal1", 1072.00, 1127.54], ["TopMetal1", 1072.00, 1203.14], ["TopMetal1", 1072.00, 1278.74], ["TopMetal1", 1072.00, 1354.34],
+  ["TopMetal1", 1072.00, 1429.94], ["TopMetal1", 1072.00, 1505.54], ["TopMetal1", 1072.00, 1581.14], ["TopMetal1", 1072.00, 1656.74],
+  ["TopMetal1", 1072.00, 1732.34], ["TopMetal1", 1072.00, 1807.94], ["TopMetal1", 1072.00, 1883.54], ["TopMetal1", 1147.60, 69.14],
+  ["TopMetal1", 1147.60, 144.74], ["TopMetal1", 1147.60, 220.34], ["TopMetal1", 1147.60, 295.94], ["TopMetal1", 1147.60, 371.54],
+  ["TopMetal1", 1147.60, 447.14], ["TopMetal1", 1147.60, 522.74], ["TopMetal1", 1147.60, 598.34], ["TopMetal1", 1147.60, 673.94],
+  ["TopMetal1", 1147.60, 749.54], ["TopMetal1", 1147.60, 825.14], ["TopMetal1", 1147.60, 900.74], ["TopMetal1", 1147.60, 976.34],
+  ["TopMetal1", 1147.60, 1051.94], ["TopMetal1", 1147.60, 1127.54], ["TopMetal1", 1147.60, 1203.14], ["TopMetal1", 1147.60, 1278.74],
+  ["TopMetal1", 1147.60, 1354.34], ["TopMetal1", 1147.60, 1429.94], ["TopMetal1", 1147.60, 1505.54], ["TopMetal1", 1147.60, 1581.14],
+  ["TopMetal1", 1147.60, 1656.74], ["TopMetal1", 1147.60, 1732.34], ["TopMetal1", 1147.60, 1807.94], ["TopMetal1", 1147.60, 1883.54],
+  ["TopMetal1", 1223.20, 69.14], ["TopMetal1", 1223.20, 144.74], ["TopMetal1", 1223.20, 220.34], ["TopMetal1", 1223.20, 295.94],
+  ["TopMetal1", 1223.20, 371.54], ["TopMetal1", 1223.20, 447.14], ["TopMetal1", 1223.20, 522.74], ["TopMetal1", 1223.20, 598.34],
+  ["TopMetal1", 1223.20, 673.94], ["TopMetal1", 1223.20, 749.54], ["TopMetal1", 1223.20, 825.14], ["TopMetal1", 1223.20, 900.74],
+  ["TopMetal1", 1223.20, 976.34], ["TopMetal1", 1223.20, 1051.94], ["TopMetal1", 1223.20, 1127.54], ["TopMetal1", 1223.20, 1203.14],
+  ["TopMetal1", 1223.20, 1278.74], ["TopMetal1", 1223.20, 1354.34], ["TopMetal1", 1223.20, 1429.94], ["TopMetal1", 1223.20, 1505.54],
+  ["TopMetal1", 1223.20, 1581.14], ["TopMetal1", 1223.20, 1656.74], ["TopMetal1", 1223.20, 1732.34], ["TopMetal1", 1223.20, 1807.94],
+  ["TopMetal1", 1223.20, 1883.54],
+]
+sources.VSS = [
+  ["TopMetal1", 51.40, 31.34], ["TopMetal1", 51.40, 106.94], ["TopMetal1", 51.40, 182.54], ["TopMetal1", 51.40, 258.14],
+  ["TopMetal1", 51.40, 333.74], ["TopMetal1", 51.40, 409.34], ["TopMetal1", 51.40, 484.94], ["TopMetal1", 51.40, 560.54],
+  ["TopMetal1", 51.40, 636.14], ["TopMetal1", 51.40, 711.74], ["TopMetal1", 51.40, 787.34], ["TopMetal1", 51.40, 862.94],
+  ["TopMetal1", 51.40, 938.54], ["TopMetal1", 51.40, 1014.14], ["TopMetal1", 51.40, 1089.74], ["TopMetal1", 51.40, 1165.34],
+  ["TopMetal1", 51.40, 1240.94], ["TopMetal1", 51.40, 1316.54], ["TopMetal1", 51.40, 1392.14], ["TopMetal1", 51.40, 1467.74],
+  ["TopMetal1", 51.40, 1543.34], ["TopMetal1", 51.40, 1618.94], ["TopMetal1", 51.40, 1694.54], ["TopMetal1", 51.40, 1770.14],
+  ["TopMetal1", 51.40, 1845.74], ["TopMetal1", 127.00, 31.34], ["TopMetal1", 127.00, 106.94], ["TopMetal1", 127.00, 182.54],
+  ["TopMetal1", 127.00, 258.14], ["TopMetal1", 127.00, 333.74], ["TopMetal1", 127.00, 409.34], ["TopMetal1", 127.00, 484.94],
+  ["TopMetal1", 127.00, 560.54], ["TopMetal1", 127.00, 636.14], ["TopMetal1", 127.00, 711.74], ["TopMetal1", 127.00, 787.34],
+  ["TopMetal1", 127.00, 862.94], ["TopMetal1", 127.00, 938.54], ["TopMetal1", 127.00, 1014.14], ["TopMetal1", 127.00, 1089.74],
+  ["TopMetal1", 127.00, 1165.34], ["TopMetal1", 127.00, 1240.94], ["TopMetal1", 127.00, 1316.54], ["TopMetal1", 127.00, 1392.14],
+  ["TopMetal1", 127.00, 1467.74], ["TopMetal1", 127.00, 1543.34], ["TopMetal1", 127.00, 1618.94], ["TopMetal1", 127.00, 1694.54],
+  ["TopMetal1", 127.00, 1770.14], ["TopMetal1", 127.00, 1845.74], ["TopMetal1", 202.60, 31.34], ["TopMetal1", 202.60, 106.94],
+  ["TopMetal1", 202.60, 182.54], ["TopMetal1", 202.60, 258.14], ["TopMetal1", 202.60, 333.74], ["TopMetal1", 202.60, 409.34],
+  ["TopMetal1", 202.60, 484.94], ["TopMetal1", 202.60, 560.54], ["TopMetal1", 202.60, 636.14], ["TopMetal1", 202.60, 711.74],
+  ["TopMetal1", 202.60, 787.34], ["TopMetal1", 202.60, 862.94], ["TopMetal1", 202.60, 938.54], ["TopMetal1", 202.60, 1014.14],
+  ["TopMetal1", 202.60, 1089.74], ["TopMetal1", 202.60, 1165.34], ["TopMetal1", 202.60, 1240.94], ["TopMetal1", 202.60, 1316.54],
+  ["TopMetal1", 202.60, 1392.14], ["TopMetal1", 202.60, 1467.74], ["TopMetal1", 202.60, 1543.34], ["TopMetal1", 202.60, 1618.94],
+  ["TopMetal1", 202.60, 1694.54], ["TopMetal1", 202.60, 1770.14], ["TopMetal1", 202.60, 1845.74], ["TopMetal1", 278.20, 31.34],
+  ["TopMetal1", 278.20, 106.94], ["TopMetal1", 278.20, 182.54], ["TopMetal1", 278.20, 258.14], ["TopMetal1", 278.20, 333.74],
+  ["TopMetal1", 278.20, 409.34], ["TopMetal1", 278.20, 484.94], ["TopMetal1", 278.20, 560.54], ["TopMetal1", 278.20, 636.14],
+  ["TopMetal1", 278.20, 711.74], ["TopMetal1", 278.20, 787.34], ["TopMetal1", 278.20, 862.94], ["TopMetal1", 278.20, 938.54],
+  ["TopMetal1", 278.20, 1014.14], ["TopMetal1", 278.20, 1089.74], ["TopMetal1", 278.20, 1165.34], ["TopMetal1", 278.20, 1240.94],
+  ["TopMetal1", 278.20, 1316.54], ["TopMetal1", 278.20, 1392.14], ["TopMetal1", 278.20, 1467.74], ["TopMetal1", 278.20, 1543.34],
+  ["TopMetal1", 278.20, 1618.94], ["TopMetal1", 278.20, 1694.54], ["TopMetal1", 278.20, 1770.14], ["TopMetal1", 278.20, 1845.74],
+  ["TopMetal1", 353.80, 31.34], ["TopMetal1", 353.80, 106.94], ["TopMetal1", 353.80, 182.54], ["TopMetal1", 353.80, 258.14],
+  ["TopMetal1", 353.80, 333.74], ["TopMetal1", 353.80, 409.34], ["TopMetal1", 353.80, 484.94], ["TopMetal1", 353.80, 560.54],
+  ["TopMetal1", 353.80, 636.14], ["TopMetal1", 353.80, 711.74], ["TopMetal1", 353.80, 787.34], ["TopMetal1", 353.80, 862.94],
+  ["TopMetal1", 353.80, 938.54], ["TopMetal1", 353.80, 1014.14], ["TopMetal1", 353.80, 1089.74], ["TopMetal1", 353.80, 1165.34],
+  ["TopMetal1", 353.80, 1240.94], ["TopMetal1", 353.80, 1316.54], ["TopMetal1", 353.80, 1392.14], ["TopMetal1", 353.80, 1467.74],
+  ["TopMetal1", 353.80, 1543.34], ["TopMetal1", 353.80, 1618.94], ["TopMetal1", 353.80, 1694.54], ["TopMetal1", 353.80, 1770.14],
+  ["TopMetal1", 353.80, 1845.74], ["TopMetal1", 429.40, 31.34], ["TopMetal1", 429.40, 106.94], ["TopMetal1", 429.40, 182.54],
+  ["TopMetal1", 429.40, 258.14], ["TopMetal1", 429.40, 333.74], ["TopMetal1", 429.40, 409.34], ["TopMetal1", 429.40, 484.94],
+  ["TopMetal1", 429.40, 560.54], ["TopMetal1", 429.40, 636.14], ["TopMetal1", 429.40, 711.74], ["TopMetal1", 429.40, 787.34],
+  ["TopMetal1", 429.40, 862.94], ["TopMetal1", 429.40, 938.54], ["TopMetal1", 429.40, 1014.14], ["TopMetal1", 429.40, 1089.74],
+  ["TopMetal1", 429.40, 1165.34], ["TopMetal1", 429.40, 1240.94], ["TopMetal1", 429.40, 1316.54], ["TopMetal1", 429.40, 1392.14],
+  ["TopMetal1", 429.40, 1467.74], ["TopMetal1", 429.40, 1543.34], ["TopMetal1", 429.40, 1618.94], ["TopMetal1", 429.40, 1694.54],
+  ["TopMetal1", 429.40, 1770.14], ["TopMetal1", 429.40, 1845.74], ["TopMetal1", 505.00, 31.34], ["TopMetal1", 505.00, 106.94],
+  ["TopMetal1", 505.00, 182.54], ["TopMetal1", 505.00, 258.14], ["TopMetal1", 505.00, 333.74], ["TopMetal1", 505.00, 409.34],
+  ["TopMetal1", 505.00, 484.94], ["TopMetal1", 505.00, 560.54], ["TopMetal1", 505.00, 636.14], ["TopMetal1", 505.00, 711.74],
+  ["TopMetal1", 505.00, 787.34], ["TopMetal1", 505.00, 862.94], ["TopMetal1", 505.00, 938.54], ["TopMetal1", 505.00, 1014.14],
+  ["TopMetal1", 505.00, 1089.74], ["TopMetal1", 505.00, 1165.34], ["TopMetal1", 505.00, 1240.94], ["TopMetal1", 505.00, 1316.54],
+  ["TopMetal1", 505.00, 1392.14], ["TopMetal1", 505.00, 1467.74], ["TopMetal1", 505.00, 1543.34], ["TopMetal1", 505.00, 1618.94],
+  ["TopMetal1", 505.00, 1694.54], ["TopMetal1", 505.00, 1770.14], ["TopMetal1", 505.00, 1845.74], ["TopMetal1", 580.60, 31.34],
+  ["TopMetal1", 580.60, 106.94], ["TopMetal1", 580.60, 182.54], ["TopMetal1", 580.60, 258.14], ["TopMetal1", 580.60, 333.74],
+  ["TopMetal1", 580.60, 409.34], ["TopMetal1", 580.60, 484.94], ["TopMetal1", 580.60, 560.54], ["TopMetal1", 580.60, 636.14],
+  ["TopMetal1", 580.60, 711.74], ["TopMetal1", 580.60, 787.34], ["TopMetal1", 580.60, 862.94], ["TopMetal1", 580.60, 938.54],
+  ["TopMetal1", 580.60, 1014.14], ["TopMetal1", 580.60, 1089.74], ["TopMetal1", 580.60, 1165.34], ["TopMetal1", 580.60, 1240.94],
+  ["TopMetal1", 580.60, 1316.54], ["TopMetal1", 580.60, 1392.14], ["TopMetal1", 580.60, 1467.74], ["TopMetal1", 580.60, 1543.34],
+  ["TopMetal1", 580.60, 1618.94], ["TopMetal1", 580.60, 1694.54], ["TopMetal1", 580.60, 1770.14], ["TopMetal1", 580.60, 1845.74],
+  ["TopMetal1", 656.20, 31.34], ["TopMetal1", 656.20, 106.94], ["TopMetal1", 656.20, 182.54], ["TopMetal1", 656.20, 258.14],
+  ["TopMetal1", 656.20, 333.74], ["TopMetal1", 656.20, 409.34], ["TopMetal1", 656.20, 484.94], ["TopMetal1", 656.20, 560.54],
+  ["TopMetal1", 656.20, 636.14], ["TopMetal1", 656.20, 711.74], ["TopMetal1", 656.20, 787.34], ["TopMetal1", 656.20, 862.94],
+  ["TopMetal1", 656.20, 938.54], ["TopMetal1", 656.20, 1014.14], ["TopMetal1", 656.20, 1089.74], ["TopMetal1", 656.20, 1165.34],
+  ["TopMetal1", 656.20, 1240.94], ["TopMetal1", 656.20, 1316.54], ["TopMetal1", 656.20, 1392.14], ["TopMetal1", 656.20, 1467.74],
+  ["TopMetal1", 656.20, 1543.34], ["TopMetal1", 656.20, 1618.94], ["TopMetal1", 656.20, 1694.54], ["TopMetal1", 656.20, 1770.14],
+  ["TopMetal1", 656.20, 1845.74], ["TopMetal1", 731.80, 31.34], ["TopMetal1", 731.80, 106.94], ["TopMetal1", 731.80, 182.54],
+  ["TopMetal1", 731.80, 258.14], ["TopMetal1", 731.80, 333.74], ["TopMetal1", 731.80, 409.34], ["TopMetal1", 731.80, 484.94],
+  ["TopMetal1", 731.80, 560.54], ["TopMetal1", 731.80, 636.14], ["TopMetal1", 731.80, 711.74], ["TopMetal1", 731.80, 787.34],
+  ["TopMetal1", 731.80, 862.94], ["TopMetal1", 731.80, 938.54], ["TopMetal1", 731.80, 1014.14], ["TopMetal1", 731.80, 1089.74],
+  ["TopMetal1", 731.80, 1165.34], ["TopMetal1", 731.80, 1240.94], ["TopMetal1", 731.80, 1316.54], ["TopMetal1", 731.80, 1392.14],
+  ["TopMetal1", 731.80, 1467.74], ["TopMetal1", 731.80, 1543.34], ["TopMetal1", 731.80, 1618.94], ["TopMetal1", 731.80, 1694.54],
+  ["TopMetal1", 731.80, 1770.14], ["TopMetal1", 731.80, 1845.74], ["TopMetal1", 807.40, 31.34], ["TopMetal1", 807.40, 106.94],
+  ["TopMetal1", 807.40, 182.54], ["TopMetal1", 807.40, 258.14], ["TopMetal1", 807.40, 333.74], ["TopMetal1", 807.40, 409.34],
+  ["TopMetal1", 807.40, 484.94], ["TopMetal1", 807.40, 560.54], ["TopMetal1", 807.40, 636.14], ["TopMetal1", 807.40, 711.74],
+  ["TopMetal1", 807.40, 787.34], ["TopMetal1", 807.40, 862.94], ["TopMetal1", 807.40, 938.54], ["TopMetal1", 807.40, 1014.14],
+  ["TopMetal1", 807.40, 1089.74], ["TopMetal1", 807.40, 1165.34], ["TopMetal1", 807.40, 1240.94], ["TopMetal1", 807.40, 1316.54],
+  ["TopMetal1", 807.40, 1392.14], ["TopMetal1", 807.40, 1467.74], ["TopMetal1", 807.40, 1543.34], ["TopMetal1", 807.40, 1618.94],
+  ["TopMetal1", 807.40, 1694.54], ["TopMetal1", 807.40, 1770.14], ["TopMetal1", 807.40, 1845.74], ["TopMetal1", 883.00, 31.34],
+  ["TopMetal1", 883.00, 106.94], ["TopMetal1", 883.00, 182.54], ["TopMetal1", 883.00, 258.14], ["TopMetal1", 883.00, 333.74],
+  ["TopMetal1", 883.00, 409.34], ["TopMetal1", 883.00, 484.94], ["TopMetal1", 883.00, 560.54], ["TopMetal1", 883.00, 636.14],
+  ["TopMetal1", 883.00, 711.74], ["TopMetal1", 883.00, 787.34], ["TopMetal1", 883.00, 862.94], ["TopMetal1", 883.00, 938.54],
+  ["TopMetal1", 883.00, 1014.14], ["TopMetal1", 883.00, 1089.74], ["TopMetal1", 883.00, 1165.34], ["TopMetal1", 883.00, 1240.94],
+  ["TopMetal1", 883.00, 1316.54], ["TopMetal1", 883.00, 1392.14], ["TopMetal1", 883.00, 1467.74], ["TopMetal1", 883.00, 1543.34],
+  ["TopMetal1", 883.00, 1618.94], ["TopMetal1", 883.00, 1694.54], ["TopMetal1", 883.00, 1770.14], ["TopMetal1", 883.00, 1845.74],
+  ["TopMetal1", 958.60, 31.34], ["TopMetal1", 958.60, 106.94], ["TopMetal1", 958.60, 182.54], ["TopMetal1", 958.60, 258.14],
+  ["TopMetal1", 958.60, 333.74], ["TopMetal1", 958.60, 409.34], ["TopMetal1", 958.60, 484.94], ["TopMetal1", 958.60, 560.54],
+  ["TopMetal1", 958.60, 636.14], ["TopMetal1", 958.60, 711.74], ["TopMetal1", 958.60, 787.34], ["TopMetal1", 958.60, 862.94],
+  ["TopMetal1", 958.60, 938.54], ["TopMetal1", 958.60, 1014.14], ["TopMetal1", 958.60, 1089.74], ["TopMetal1", 958.60, 1165.34],
+  ["TopMetal1", 958.60, 1240.94], ["TopMetal1", 958.60, 1316.54], ["TopMetal1", 958.60, 1392.14], ["TopMetal1", 958.60, 1467.74],
+  ["TopMetal1", 958.60, 1543.34], ["TopMetal1", 958.60, 1618.94], ["TopMetal1", 958.60, 1694.54], ["TopMetal1", 958.60, 1770.14],
+  ["TopMetal1", 958.60, 1845.74], ["TopMetal1", 1034.20, 31.34], ["TopMetal1", 1034.20, 106.94], ["TopMetal1", 1034.20, 182.54],
+  ["TopMetal1", 1034.20, 258.14], ["TopMetal1", 1034.20, 333.74], ["TopMetal1", 1034.20, 409.34], ["TopMetal1", 1034.20, 484.94],
+  ["TopMetal1", 1034.20, 560.54], ["TopMetal1", 1034.20, 636.14], ["TopMetal1", 1034.20, 711.74], ["TopMetal1", 1034.20, 787.34],
+  ["TopMetal1", 1034.20, 862.94], ["TopMetal1", 1034.20, 938.54], ["TopMetal1", 1034.20, 1014.14], ["TopMetal1", 1034.20, 1089.74],
+  ["TopMetal1", 1034.20, 1165.34], ["TopMetal1", 1034.20, 1240.94], ["TopMetal1", 1034.20, 1316.54], ["TopMetal1", 1034.20, 1392.14],
+  ["TopMetal1", 1034.20, 1467.74], ["TopMetal1", 1034.20, 1543.34], ["TopMetal1", 1034.20, 1618.94], ["TopMetal1", 1034.20, 1694.54],
+  ["TopMetal1", 1034.20, 1770.14], ["TopMetal1", 1034.20, 1845.74], ["TopMetal1", 1109.80, 31.34], ["TopMetal1", 1109.80, 106.94],
+  ["TopMetal1", 1109.80, 182.54], ["TopMetal1", 1109.80, 258.14], ["TopMetal1", 1109.80, 333.74], ["TopMetal1", 1109.80, 409.34],
+  ["TopMetal1", 1109.80, 484.94], ["TopMetal1", 1109.80, 560.54], ["TopMetal1", 1109.80, 636.14], ["TopMetal1", 1109.80, 711.74],
+  ["TopMetal1", 1109.80, 787.34], ["TopMetal1", 1109.80, 862.94], ["TopMetal1", 1109.80, 938.54], ["TopMetal1", 1109.80, 1014.14],
+  ["TopMetal1", 1109.80, 1089.74], ["TopMetal1", 1109.80, 1165.34], ["TopMetal1", 1109.80, 1240.94], ["TopMetal1", 1109.80, 1316.54],
+  ["TopMetal1", 1109.80, 1392.14], ["TopMetal1", 1109.80, 1467.74], ["TopMetal1", 1109.80, 1543.34], ["TopMetal1", 1109.80, 1618.94],
+  ["TopMetal1", 1109.80, 1694.54], ["TopMetal1", 1109.80, 1770.14], ["TopMetal1", 1109.80, 1845.74], ["TopMetal1", 1185.40, 31.34],
+  ["TopMetal1", 1185.40, 106.94], ["TopMetal1", 1185.40, 182.54], ["TopMetal1", 1185.40, 258.14], ["TopMetal1", 1185.40, 333.74],
+  ["TopMetal1", 1185.40, 409.34], ["TopMetal1", 1185.40, 484.94], ["TopMetal1", 1185.40, 560.54], ["TopMetal1", 1185.40, 636.14],
+  ["TopMetal1", 1185.40, 711.74], ["TopMetal1", 1185.40, 787.34], ["TopMetal1", 1185.40, 862.94], ["TopMetal1", 1185.40, 938.54],
+  ["TopMetal1", 1185.40, 1014.14], ["TopMetal1", 1185.40, 1089.74], ["TopMetal1", 1185.40, 1165.34], ["TopMetal1", 1185.40, 1240.94],
+  ["TopMetal1", 1185.40, 1316.54], ["TopMetal1", 1185.40, 1392.14], ["TopMetal1", 1185.40, 1467.74], ["TopMetal1", 1185.40, 1543.34],
+  ["TopMetal1", 1185.40, 1618.94], ["TopMetal1", 1185.40, 1694.54], ["TopMetal1", 1185.40, 1770.14], ["TopMetal1", 1185.40, 1845.74],
+  ["TopMetal1", 1261.00, 31.34], ["TopMetal1", 1261.00, 106.94], ["TopMetal1", 1261.00, 182.54], ["TopMetal1", 1261.00, 258.14],
+  ["TopMetal1", 1261.00, 333.74], ["TopMetal1", 1261.00, 409.34], ["TopMetal1", 1261.00, 484.94], ["TopMetal1", 1261.00, 560.54],
+  ["TopMetal1", 1261.00, 636.14], ["TopMetal1", 1261.00, 711.74], ["TopMetal1", 1261.00, 787.34], ["TopMetal1", 1261.00, 862.94],
+  ["TopMetal1", 1261.00, 938.54], ["TopMetal1", 1261.00, 1014.14], ["TopMetal1", 1261.00, 1089.74], ["TopMetal1", 1261.00, 1165.34],
+  ["TopMetal1", 1261.00, 1240.94], ["TopMetal1", 1261.00, 1316.54], ["TopMetal1", 1261.00, 1392.14], ["TopMetal1", 1261.00, 1467.74],
+  ["TopMetal1", 1261.00, 1543.34], ["TopMetal1", 1261.00, 1618.94], ["TopMetal1", 1261.00, 1694.54], ["TopMetal1", 1261.00, 1770.14],
+  ["TopMetal1", 1261.00, 1845.74],
+]
+# end of feed points
 
 # ports that the specification's limits leave out
 [[timing.port]]
