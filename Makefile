@@ -221,3 +221,4 @@ clean-flow:
 include scripts/checks.mk
 include tools/pair.mk
 include flow/pair/pair.mk
+include scripts/handoff.mk

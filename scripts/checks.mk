@@ -4,7 +4,7 @@
 CHECK_NETLIST ?= $(BUILD)/placed.v
 CHECK_SPEF ?=
 
-.PHONY: reset-check power-ratio
+.PHONY: reset-check power-ratio exit-criteria
 
 reset-check:
 	bash scripts/reset_check.sh $(CHECK_NETLIST)
@@ -12,6 +12,22 @@ reset-check:
 power-ratio:
 	PNR_EXE=$(PNR_EXE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) \
 	  $(PYTHON) scripts/power_ratio.py --netlist $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+
+# Exit criteria, read from the sign-off reports and the reports of the package's checks. A report that is
+# missing, unparsed or older than what it was made from fails its criterion.
+POWER_REPORT := build/checks/power/power_ratio.txt
+POWER_LIMIT_PCT := 15
+
+exit-criteria:
+	@$(PYTHON) scripts/exit_criteria.py --pending signoff/pending \
+	  --signoff arborg_qpe=build/signoff/arborg_qpe/report.json \
+	  --signoff arborg_pair=build/signoff/arborg_pair/report.json --allow-open arborg_pair \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(VIEW_CHECK)/$(corner)_compare.txt) --liberty-limit-ns $(VIEW_LIMIT_NS) \
+	  $(foreach file,$(HANDOFF)/arborg_qpe.lef $(HANDOFF_LIBS) $(QPE_BUILD)/final.v $(QPE_BUILD)/final_report.spef,--inputs liberty=$(file)) \
+	  --chains $(PAIR_CHAINS)/report.txt --chain-modes "$(PAIR_MODES)" --chain-corners "$(VIEW_CORNERS)" \
+	  --chain-links $(PAIR_LINKS) \
+	  $(foreach mode,$(PAIR_MODES),$(foreach corner,$(PAIR_CORNERS),--flat $(PAIR_TIMING)/$(mode)_$(corner).txt)) \
+	  --power $(POWER_REPORT) --power-limit-pct $(POWER_LIMIT_PCT) --power-netlist $(QPE_BUILD)/final.v
 
 # IR feed points
 # Sign-off feeds the macro's static IR analysis at the crossings of its TopMetal1 supply pins with the

@@ -37,8 +37,9 @@ qpe=build/arborg_qpe
 step layout make final
 step views make views
 
-# sign-off of the macro, then its own checks
+# sign-off of the macro, its hand-off package, then its own checks
 step signoff-arborg_qpe signoff_step signoff/arborg_qpe.toml
+step handoff make handoff
 step floorplan-check make check-floorplan
 step clock-report make clock-report
 step ir-sources make ir-sources
@@ -47,10 +48,14 @@ step reset-check make reset-check CHECK_NETLIST=$qpe/final.v
 step power-ratio make power-ratio CHECK_NETLIST=$qpe/final.v CHECK_SPEF=$qpe/final_report.spef
 step liberty-against-sta make check-views
 
-# arborg_pair to GDS, its sign-off and flat timing
+# arborg_pair to GDS from the package, its sign-off, flat timing and chain timing by the models
 step pair-layout make pair-layout
 step signoff-arborg_pair signoff_step signoff/arborg_pair.toml
 step pair-flat-timing make pair-timing
+step pair-chain-timing make pair-chain-timing
+
+# every exit criterion, from the reports above
+step exit-criteria make exit-criteria
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -21,9 +21,9 @@ sdc = ["constraints/arborg_pair.shift.sdc"]
 
 [[macro]]
 name = "arborg_qpe"
-lef = "build/arborg_qpe/views/arborg_qpe.lef"
-gds = "build/arborg_qpe/final.gds"
-lib = { slow = "build/arborg_qpe/views/arborg_qpe_slow.lib", typical = "build/arborg_qpe/views/arborg_qpe_typ.lib", fast = "build/arborg_qpe/views/arborg_qpe_fast.lib" }
+lef = "build/handoff/arborg_qpe/arborg_qpe.lef"
+gds = "build/handoff/arborg_qpe/arborg_qpe.gds"
+lib = { slow = "build/handoff/arborg_qpe/arborg_qpe_slow.lib", typical = "build/handoff/arborg_qpe/arborg_qpe_typ.lib", fast = "build/handoff/arborg_qpe/arborg_qpe_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -1,5 +1,9 @@
 QPE_BUILD := build/arborg_qpe
+# the engine's final database, from which its views and the hand-off package are written
+QPE_FINAL_ODB ?= $(QPE_BUILD)/final.odb
 QPE_VIEWS := $(QPE_BUILD)/views
+# The pair reads the engine from the hand-off package alone.
+HANDOFF := build/handoff/arborg_qpe
 PAIR_BUILD := build/arborg_pair
 PAIR_LAYOUT := $(PAIR_BUILD)/layout
 PAIR_RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -17,15 +21,15 @@ CELL_LIB_typ := $(TYP_LIB)
 CELL_LIB_fast := $(FAST_LIB)
 VIEW_CORNERS := slow typ fast
 
-.PHONY: views check-views pair-synth pair-layout pair-timing
+.PHONY: views check-views pair-synth pair-layout pair-timing pair-chain-timing
 
 # hand-off views of the engine
 views: $(QPE_VIEWS)/arborg_qpe.lef $(QPE_VIEWS)/arborg_qpe.pins \
   $(foreach corner,$(VIEW_CORNERS),$(QPE_VIEWS)/arborg_qpe_$(corner).lib)
 
-$(QPE_VIEWS)/arborg_qpe.lef $(QPE_VIEWS)/arborg_qpe.pins &: $(QPE_BUILD)/final.odb flow/pair/abstract.tcl
+$(QPE_VIEWS)/arborg_qpe.lef $(QPE_VIEWS)/arborg_qpe.pins &: $(QPE_FINAL_ODB) flow/pair/abstract.tcl
 	mkdir -p $(QPE_VIEWS)
-	VIEW_ODB=$(QPE_BUILD)/final.odb VIEW_LEF=$(QPE_VIEWS)/arborg_qpe.lef VIEW_PINS=$(QPE_VIEWS)/arborg_qpe.pins \
+	VIEW_ODB=$(QPE_FINAL_ODB) VIEW_LEF=$(QPE_VIEWS)/arborg_qpe.lef VIEW_PINS=$(QPE_VIEWS)/arborg_qpe.pins \
 	  $(call run_pnr,flow/pair/abstract.tcl) > $(QPE_VIEWS)/abstract.log 2>&1 \
 	  || { tail -20 $(QPE_VIEWS)/abstract.log; exit 1; }
 
@@ -38,26 +42,32 @@ $(QPE_VIEWS)/arborg_qpe.views.sdc: constraints/arborg_qpe.func.sdc
 	if grep -q '^ *set_driving_cell' $@; then echo "views: a set_driving_cell line is left in $@"; exit 1; fi
 
 # one corner in each session
-$(QPE_VIEWS)/arborg_qpe_%.lib: $(QPE_BUILD)/final.odb $(QPE_BUILD)/final_report.spef $(QPE_VIEWS)/arborg_qpe.views.sdc \
+$(QPE_VIEWS)/arborg_qpe_%.lib: $(QPE_FINAL_ODB) $(QPE_BUILD)/final_report.spef $(QPE_VIEWS)/arborg_qpe.views.sdc \
   flow/pair/timing_view.tcl
-	VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_ODB=$(QPE_BUILD)/final.odb VIEW_SPEF=$(QPE_BUILD)/final_report.spef \
+	VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_ODB=$(QPE_FINAL_ODB) VIEW_SPEF=$(QPE_BUILD)/final_report.spef \
 	  VIEW_SDC=$(QPE_VIEWS)/arborg_qpe.views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
 	  $(call run_pnr,flow/pair/timing_view.tcl) > $(QPE_VIEWS)/$*.log 2>&1 \
 	  || { tail -20 $(QPE_VIEWS)/$*.log; exit 1; }
 
-# Liberty port timing against the engine's own timing, at every corner
+# the package's Liberty port timing against the engine's own timing, at every corner
 VIEW_CHECK := $(QPE_BUILD)/view_check
-VIEW_MODELS ?= $(QPE_VIEWS)
+VIEW_MODELS ?= $(HANDOFF)
 VIEW_LIMIT_NS := 0.1
 # Reset inputs carry a bound that ignores clock latency, which a model can't hold, so the check times
 # them as ordinary inputs of their clocks.
 VIEW_PLAIN_INPUTS := rst_n clk aresetn aclk
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/$(corner)_flat.txt $(VIEW_CHECK)/$(corner)_model.txt)
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/$(corner)_compare.txt)
 	status=0; for corner in $(VIEW_CORNERS); do \
-	  tclsh scripts/compare_port_slack.tcl $$corner $(VIEW_CHECK)/$${corner}_flat.txt $(VIEW_CHECK)/$${corner}_model.txt \
-	    $(VIEW_LIMIT_NS) || status=1; \
+	  cat $(VIEW_CHECK)/$${corner}_compare.txt; \
+	  tail -n 1 $(VIEW_CHECK)/$${corner}_compare.txt | grep -q "^$$corner: PASS" || status=1; \
 	done; exit $$status
+
+# The comparison is kept when it fails too, so that the exit criteria can read its figure.
+$(VIEW_CHECK)/%_compare.txt: $(VIEW_CHECK)/%_flat.txt $(VIEW_CHECK)/%_model.txt scripts/compare_port_slack.tcl
+	tclsh scripts/compare_port_slack.tcl $* $(VIEW_CHECK)/$*_flat.txt $(VIEW_CHECK)/$*_model.txt $(VIEW_LIMIT_NS) \
+	  > $@.part || true
+	if tail -n 1 $@.part | grep -Eq "^$*: (PASS|FAIL)"; then mv $@.part $@; else cat $@.part; rm -f $@.part; exit 1; fi
 
 $(VIEW_CHECK)/%_flat.txt: $(QPE_BUILD)/final.v $(QPE_BUILD)/final_report.spef constraints/arborg_qpe.func.sdc \
   scripts/port_slack.tcl
@@ -68,10 +78,10 @@ $(VIEW_CHECK)/%_flat.txt: $(QPE_BUILD)/final.v $(QPE_BUILD)/final_report.spef co
 	  CHECK_DIR=$(VIEW_CHECK) $(call run_pnr,scripts/port_slack.tcl) > $(VIEW_CHECK)/$*_flat.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEW_CHECK)/$*_flat.log; exit 1; }
 
-$(VIEW_CHECK)/%_model.txt: $(VIEW_MODELS)/arborg_qpe_%.lib $(QPE_VIEWS)/arborg_qpe.lef constraints/arborg_qpe.func.sdc \
+$(VIEW_CHECK)/%_model.txt: $(VIEW_MODELS)/arborg_qpe_%.lib $(VIEW_MODELS)/arborg_qpe.lef constraints/arborg_qpe.func.sdc \
   scripts/port_slack.tcl
 	mkdir -p $(VIEW_CHECK)
-	CHECK_ROLE=model CHECK_TOP=arborg_qpe CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(QPE_VIEWS)/arborg_qpe.lef" \
+	CHECK_ROLE=model CHECK_TOP=arborg_qpe CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(VIEW_MODELS)/arborg_qpe.lef" \
 	  CHECK_LIBS="$(CELL_LIB_$*)" CHECK_MODEL=$< CHECK_SDC=constraints/arborg_qpe.func.sdc \
 	  CHECK_PLAIN_INPUTS="$(VIEW_PLAIN_INPUTS)" CHECK_TABLE=$@ CHECK_DIR=$(VIEW_CHECK) \
 	  $(call run_pnr,scripts/port_slack.tcl) > $(VIEW_CHECK)/$*_model.log 2>&1 \
@@ -97,15 +107,16 @@ PAIR_STRAP_OFFSET := 20.0
 PAIR_FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # cells that the memory's own stream leaves empty
 PAIR_GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-PAIR_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(QPE_VIEWS)/arborg_qpe.lef
+PAIR_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(HANDOFF)/arborg_qpe.lef
 
 pair-layout: $(PAIR_BUILD)/final.def $(PAIR_BUILD)/final.gds $(PAIR_BUILD)/final.png
 
 $(PAIR_BUILD)/final.def $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef &: $(PAIR_BUILD)/synth.v \
-  $(QPE_VIEWS)/arborg_qpe.lef $(QPE_VIEWS)/arborg_qpe_slow.lib constraints/arborg_pair.func.sdc \
-  flow/pair/layout.tcl flow/pair/pair.mk
+  $(HANDOFF)/arborg_qpe.lef $(HANDOFF)/arborg_qpe.pins $(HANDOFF)/arborg_qpe_slow.lib constraints/arborg_pair.func.sdc \
+  flow/pair/layout.tcl flow/pair/pair.mk scripts/check_pin_order.py
 	mkdir -p $(PAIR_LAYOUT)
-	PAIR_LEFS="$(PAIR_LEFS)" PAIR_LIBS="$(SLOW_LIB) $(QPE_VIEWS)/arborg_qpe_slow.lib" PAIR_NETLIST=$(PAIR_BUILD)/synth.v \
+	$(PYTHON) scripts/check_pin_order.py $(HANDOFF)/arborg_qpe.pins --links $(PAIR_LINKS)
+	PAIR_LEFS="$(PAIR_LEFS)" PAIR_LIBS="$(SLOW_LIB) $(HANDOFF)/arborg_qpe_slow.lib" PAIR_NETLIST=$(PAIR_BUILD)/synth.v \
 	  PAIR_SDC=constraints/arborg_pair.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TRACKS=flow/make_tracks.tcl \
 	  PAIR_MARGIN=$(PAIR_MARGIN) PAIR_INSET_X=$(PAIR_INSET_X) PAIR_INSET_Y=$(PAIR_INSET_Y) PAIR_HALO=$(PAIR_HALO) \
 	  PAIR_LINKS=$(PAIR_LINKS) PAIR_STRAP_WIDTH=$(PAIR_STRAP_WIDTH) PAIR_STRAP_PITCH=$(PAIR_STRAP_PITCH) \
@@ -119,12 +130,12 @@ $(PAIR_BUILD)/final.def $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef &: $(PAIR
 	cp $(PAIR_LAYOUT)/final.def $(PAIR_LAYOUT)/final.v $(PAIR_LAYOUT)/final.spef $(PAIR_BUILD)/
 
 # stream, merged with the engine's own
-$(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/final.def $(QPE_BUILD)/final.gds $(QPE_VIEWS)/arborg_qpe.lef
+$(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/final.def $(HANDOFF)/arborg_qpe.gds $(HANDOFF)/arborg_qpe.lef
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(PAIR_LAYOUT)/klayout.lyt --lef-files $(abspath $(PAIR_LEFS)) \
 	  --reference-dir $(abspath $(PAIR_BUILD)) --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(PAIR_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=arborg_pair -rd in_def=$(PAIR_BUILD)/final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(abspath $(QPE_BUILD)/final.gds)" -rd seal_file="" \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(abspath $(HANDOFF)/arborg_qpe.gds)" -rd seal_file="" \
 	  -rd out_file=$(abspath $@) -rd tech_file=$(PAIR_LAYOUT)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(PAIR_LAYOUT)/gds.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PAIR_LAYOUT)/gds.log; exit 1; }
@@ -139,19 +150,43 @@ PAIR_TIMING := $(PAIR_BUILD)/timing
 PAIR_MODES := func shift
 PAIR_CORNERS := slow fast
 
-# Each engine takes its extraction at the corner's wire capacitance, as the engine's own final report
-# writes it (final_report_slow.spef, final_report_fast.spef).
-pair-timing: $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef $(QPE_BUILD)/final.v \
-  $(foreach corner,$(PAIR_CORNERS),$(QPE_BUILD)/final_report_$(corner).spef)
+# Each engine takes the package's netlist and sign-off's extraction at the corner.
+pair-timing: $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef $(HANDOFF)/arborg_qpe.v \
+  $(foreach corner,$(PAIR_CORNERS),$(HANDOFF)/arborg_qpe_$(corner).spef)
 	mkdir -p $(PAIR_TIMING)
 	status=0; for mode in $(PAIR_MODES); do for corner in $(PAIR_CORNERS); do \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
 	  rm -f $(PAIR_TIMING)/$${mode}_$$corner*; \
 	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" TIMING_LIBS="$$libs" \
-	    TIMING_ENGINE_NETLIST=$(QPE_BUILD)/final.v TIMING_ENGINE_SPEF=$(QPE_BUILD)/final_report_$$corner.spef \
+	    TIMING_ENGINE_NETLIST=$(HANDOFF)/arborg_qpe.v TIMING_ENGINE_SPEF=$(HANDOFF)/arborg_qpe_$$corner.spef \
 	    TIMING_PAIR_NETLIST=$(PAIR_BUILD)/final.v TIMING_PAIR_SPEF=$(PAIR_BUILD)/final.spef \
 	    TIMING_SDC=constraints/arborg_pair.$$mode.sdc TIMING_REPORT=$(PAIR_TIMING)/$${mode}_$$corner.txt \
 	    $(call run_pnr,scripts/pair_timing.tcl) > $(PAIR_TIMING)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  if [ -s $(PAIR_TIMING)/$${mode}_$$corner.txt ]; then grep -v ": read " $(PAIR_TIMING)/$${mode}_$$corner.txt; \
 	  else echo "$$mode $$corner: no report"; tail -5 $(PAIR_TIMING)/$${mode}_$$corner.log; status=1; fi; \
 	done; done; exit $$status
+
+# chain timing between the engines by their Liberty models, one mode and corner in each session
+PAIR_CHAINS := $(PAIR_BUILD)/chains
+
+# The report is kept when timing fails too, and only a session that ends without a verdict fails the rule.
+$(PAIR_CHAINS)/report.txt: $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef $(HANDOFF)/arborg_qpe.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/arborg_qpe_$(corner).lib) \
+  $(foreach mode,$(PAIR_MODES),constraints/arborg_pair.$(mode).sdc) scripts/chain_timing.tcl
+	rm -rf $(PAIR_CHAINS) && mkdir -p $(PAIR_CHAINS)
+	for mode in $(PAIR_MODES); do for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) libs="$(CELL_LIB_slow)";; typ) libs="$(CELL_LIB_typ)";; fast) libs="$(CELL_LIB_fast)";; esac; \
+	  CHAIN_MODE=$$mode CHAIN_CORNER=$$corner CHAIN_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(HANDOFF)/arborg_qpe.lef" \
+	    CHAIN_LIBS="$$libs $(HANDOFF)/arborg_qpe_$$corner.lib" CHAIN_NETLIST=$(PAIR_BUILD)/final.v \
+	    CHAIN_SPEF=$(PAIR_BUILD)/final.spef CHAIN_SDC=constraints/arborg_pair.$$mode.sdc CHAIN_LINKS=$(PAIR_LINKS) \
+	    CHAIN_REPORT=$(PAIR_CHAINS)/$${mode}_$$corner.txt \
+	    $(call run_pnr,scripts/chain_timing.tcl) > $(PAIR_CHAINS)/$${mode}_$$corner.log 2>&1; \
+	  if ! tail -n 1 $(PAIR_CHAINS)/$${mode}_$$corner.txt 2>/dev/null | grep -Eq ": (PASS|FAIL)$$"; then \
+	    echo "$$mode $$corner: no verdict"; tail -n 5 $(PAIR_CHAINS)/$${mode}_$$corner.log; exit 1; fi; \
+	  cat $(PAIR_CHAINS)/$${mode}_$$corner.txt >> $@.part; \
+	done; done
+	mv $@.part $@
+
+pair-chain-timing: $(PAIR_CHAINS)/report.txt
+	grep -v ": read " $<
+	if grep -q ": FAIL$$" $<; then exit 1; fi
