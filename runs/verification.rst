@@ -369,3 +369,148 @@ testbench.
      - The condition on update_step of engine 1 is dropped for the columns
        from nx on. The runs give no difference, and the reason was not
        found. It stays open.
+
+Memory access rules and the last survivors
+==========================================
+
+Both testbenches now run with a model of the memory macro that checks the
+access rules of the Arborg-QPE specification (sections Memories and Clock
+structure) at every rising edge of A_CLK, as the testbench README describes
+under Memory access rules. The macro testbench's reset_core run gained two
+four-cycle resets while the lane streams terms, each followed by a solve
+compared word for word. Neither the RTL nor the mutant draw was changed, and
+no new vector case was needed.
+
+Runs
+----
+
+Every run used ``-j 4`` and the default seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Command and out folder
+   * - Mutants before
+     - ``signoff run signoff/arborg_qpe.toml --only mutants`` into so_qpe_mut0,
+       and the same for arborg_pair into so_pair_mut0
+   * - Mutants after
+     - the same into so_qpe_mut and so_pair_mut
+   * - Bench and coverage after
+     - ``--only lock,design,bench,coverage`` into so_qpe_bench and
+       so_pair_bench
+   * - Gate-level runs after
+     - ``--only gatesim`` into so_qpe_gatesim and so_pair_gatesim
+   * - Macro views after
+     - ``--only macros`` into so_qpe_macros and so_pair_macros, which compare
+       the model's pins with the LEF
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Pair mutants caught (all, bar 26)
+     - 25 of 30
+     - 26 of 30
+   * - Pair mutants caught (control, bar 14)
+     - 17 of 20
+     - 17 of 20
+   * - Macro mutants caught (all, control)
+     - 30 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+   * - Macro coverage, lines and branches
+     - 99.49 %, 98.825 %
+     - 99.49 %, 98.825 %
+   * - Pair coverage, lines and branches
+     - 99.193 %, 98.193 %
+     - 99.193 %, 98.193 %
+   * - Simulation time, macro and pair runs
+     - 5.3 s and 8.7 s
+     - 6.3 s and 12.2 s
+
+The times before come from the last sign-off runs of main, and they vary with
+the machine's load. Both gate-level checks pass every run on the synthesised
+and final netlists from three random starts and from all ones, with the
+model in place of the kit's. The power check, which also simulates with the
+model, was not run. The pair's mutant row in signoff/pending was removed,
+because its bar is now met.
+
+Mutant 6 of the pair (A_REN of factor0 in engine 1 raised during writes) is
+caught by the one-access rule in the swap run. Each rule of the model was
+also seen to fail on a scratch copy of the memory wrapper, run through the
+idle run of the macro testbench: A_DLY tied to 0, the macro's clock gate held
+open (which failed during the power-on reset), A_REN tied to 0, and A_REN
+equal to A_MEN. Each ended the run with $fatal in Verilator, and in the
+project's simulator the last case ended with a fatal error before BENCH PASS.
+The two checks around the new resets failed on scratch copies of the
+testbench, one resetting at nine eighths of the solve (the solve had ended)
+and one waiting out the solve in place of the reset (its words arrived).
+
+Survivors
+---------
+
+No proof finished within the tool's minute for any of these. The reasons
+below replace those given for the same mutants in the two sections above.
+Where they rest on a probe, the probe was a scratch copy of the macro
+testbench with hierarchical references, run on the RTL over the nine runs and
+not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mutant
+     - Reason
+   * - pair 13
+     - The clock gate of factor2 in engine 0 stays open. The gate of the
+       wrapper's input registers and that of the macro still open only with a
+       request, and the request registers settle to zero within the four
+       cycles that the gate stays open after an access. No port and no macro
+       pin changes, so only power differs, which no simulation shows.
+   * - pair 15
+     - Bit 0 of status_index of engine 1 flips in every cycle of the READ
+       and WAIT states of a primal word. Every primal word spends exactly one
+       cycle in READ and three in WAIT, so the bit has flipped an even number
+       of times when the status words start, and nothing reads status_index
+       before them.
+   * - pair 22
+     - Operand b of engine 0 no longer waits for a pending scalar. The only
+       bundles that read a scalar on operand b are the three steps of the
+       Armijo test. The first follows the clip pass's settling, when no
+       scalar is pending, and the other two read a scalar on operand a as
+       well, which waits on the same counter. The probe found no cycle in
+       which this wait alone held an issue.
+   * - pair 30
+     - Bit 4 of the stage1 address of engine 1 is forced to one only in a
+       cycle in which a load word is written to stage0. Load words are
+       written only while the engine is not busy, and the engine requests no
+       memory then, so the forced address is never used. The probe found no
+       engine request while not busy, across the aborts of the abort and
+       review runs.
+   * - macro 95
+     - Operand a no longer waits for the broadcast register. Operand a reads
+       it only in the last-term step of a column, and the pivot step of the
+       same column has read it on operand b before, waiting on the same
+       counter. The probe found no cycle in which operand a's wait alone held
+       an issue, also over extra problems of nx = 1, 2, 4 and 8.
+   * - macro 104
+     - limit is copied at every start word instead of only at one in the
+       idle phase. A start word is taken only while the engine is not busy,
+       and busy and the idle phase change together at the same edges. The
+       probe saw no start word outside the idle phase.
+   * - macro 111
+     - s4_valid of the lane loses its reset. The lane's clock gate is held
+       open while the core is in reset, so s4_valid takes the reset s3_valid
+       at the first edge of any reset, and every reset lasts at least four
+       cycles. The new resets of reset_core land with all five valid bits of
+       the lane set, as the probe showed, and the mutant still survives them.
+   * - pair 94, 102 and 112
+     - Control survivors of the pair, whose bar is met. They were not
+       examined here, and the reasons in the section above stand.

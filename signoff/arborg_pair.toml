@@ -25,8 +25,10 @@ lef = "build/handoff/arborg_qpe/arborg_qpe.lef"
 gds = "build/handoff/arborg_qpe/arborg_qpe.gds"
 lib = { slow = "build/handoff/arborg_qpe/arborg_qpe_slow.lib", typical = "build/handoff/arborg_qpe/arborg_qpe_typ.lib", fast = "build/handoff/arborg_qpe/arborg_qpe_fast.lib" }
 
+# the kit's memory function with the access rules of the specification (Memories) checked at each edge
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_256x64_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

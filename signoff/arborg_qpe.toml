@@ -17,8 +17,10 @@ sdc = ["constraints/arborg_qpe.func.sdc"]
 name = "shift"
 sdc = ["constraints/arborg_qpe.shift.sdc"]
 
+# the kit's memory function with the access rules of the specification (Memories) checked at each edge
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_256x64_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

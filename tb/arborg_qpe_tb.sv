@@ -1088,7 +1088,7 @@ module arborg_qpe_tb;
 
     read_case_checked("small", small_problems);
     read_case_checked("n1", other_problems);
-    scenarios_planned = 7;
+    scenarios_planned = 8;
     problem = first_cold(small_problems);
     if (problem == null || other_problems.size() == 0) begin
       fail("reset_core needs a cold small problem and n1");
@@ -1223,6 +1223,24 @@ module arborg_qpe_tb;
     load_fill_percent = 0;
     result_fill_percent = 0;
     scenario_done("solve after the four-cycle reset");
+
+    // four-cycle resets while the lane streams terms, each followed by a solve compared word for word
+    for (int eighth = 4; eighth <= 5; eighth++) begin
+      string label;
+      label = $sformatf("%s after a reset at %0d/8 of the solve", problem.name, eighth);
+      rises = irq_rises;
+      write_problem_regs(problem);
+      send_problem(problem);
+      start = last_start_slot;
+      wait_until_slot(start + reference_cycles * eighth / 8);
+      check(own_index.size() == 0 && irq_rises == rises, {label, ": the solve ended before the reset"});
+      hold_core_reset(4);
+      wait_slots(20);
+      check(own_index.size() == 0 && irq_rises == rises, {label, ": the lost solve sent words or raised irq"});
+      expect_no_own_words(label);
+      solve_problem(problem, label, seen);
+    end
+    scenario_done("four-cycle resets with the lane busy");
 
     // test_mode bypasses the synchroniser, so the word at E0 is already taken and passed
     next_slot();

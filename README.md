@@ -24,8 +24,10 @@ straps. Drawn by flow/pair/image.tcl.*
 The design is **not signed off at both levels**. arborg_qpe passes a whole
 `signoff run` (SIGNOFF PASS, runs/21-signoff.rst). arborg_pair is laid out
 from the macro's views and its flat timing passes every mode and corner, but
-its own sign-off run leaves four open rows in signoff/pending, among them DRC
-markers at the seam between the two engines (runs/22-seam-drc.rst).
+its own sign-off run left four open rows in signoff/pending, among them DRC
+markers at the seam between the two engines (runs/22-seam-drc.rst). The
+mutant row has since been closed by the testbenches' memory model, and three
+rows stay open.
 
 The RTL was frozen at commit 3d08e71. It has changed once since, for a failing
 sign-off check: the pair's gate-level simulation, which runs the engines as
@@ -71,7 +73,11 @@ Closed:
   FMA lane, the divider, the interfaces and the core (rtl/, tests/unit/).
 - The self-checking testbenches of both levels, written from the documents
   (tb/). At the macro level the mutant check passes and coverage is 99.5% of
-  lines and 98.8% of branches.
+  lines and 98.8% of branches. The pair's mutant check catches 26 of 30
+  against its bar of 26, with the memory access rules checked at the macro's
+  pins. Its four survivors change nothing at the ports or at those pins (run
+  record Testbench strengthening against mutants and coverage, section Memory
+  access rules and the last survivors).
 - Constraints for the func and shift modes at both levels; the flow through
   synthesis, floorplan, scan, power grid, placement, clock trees, routing,
   routed repair and GDS; equivalence of the placed netlist against the RTL.
@@ -97,9 +103,6 @@ Open:
   that arrival. Its parasitics check counts the 120 chain nets, which join
   abutted pins with no wire, as unextracted. Both rows begin with 'tool:' in
   signoff/pending, and the flat timing of the pair (make pair-timing) stands in.
-- The pair's mutant check catches 25 of 30 against a bar of 26. Five survivors
-  change nothing at the pair's ports by a reading of the RTL, and their proofs
-  timed out.
 - The insertion delay and skew targets (2.4 and 0.4 ns), which are missed
   within their caps.
 - IR drop is fed over the whole TopMetal1 pins, not at the crossings of the
