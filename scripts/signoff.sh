@@ -25,8 +25,9 @@ step() {
 }
 
 # the verdict line decides, and OPEN counts as a pass only because its misses stand in signoff/pending
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures.
 signoff_step() {
-  signoff run "$@"
+  signoff run "$@" ${SIGNOFF_RECORD:+--record}
   local status=$?
   [ $status -eq 0 ] || return 1
 }
