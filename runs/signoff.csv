@@ -4,29 +4,29 @@ arborg_pair,core_area_um2,5.08088e+06
 arborg_pair,die_area_um2,5.11182e+06
 arborg_pair,excepted_endpoints,16
 arborg_pair,exceptions,10
-arborg_pair,hold_slack_ns,-1.79312
+arborg_pair,hold_slack_ns,-1.73365
 arborg_pair,max_delays_ns,47.142
 arborg_pair,period_ns,7.142
-arborg_pair,power_mw,89.3162
-arborg_pair,setup_slack_ns,-0.393513
+arborg_pair,power_mw,88.8993
+arborg_pair,setup_slack_ns,0.016193
 arborg_pair,synth_cells,2
 arborg_pair,timed_endpoints,1196
-arborg_pair,wire_length_um,23080.2
+arborg_pair,wire_length_um,23084.2
 arborg_qpe,bench_idle_end_ns,36338.5
 arborg_qpe,bench_idle_start_ns,628.496
 arborg_qpe,bench_iteration_cycles,34538
 arborg_qpe,bench_lanes,1
-arborg_qpe,cell_area_um2,697290
+arborg_qpe,cell_area_um2,696855
 arborg_qpe,core_area_um2,2.41965e+06
 arborg_qpe,die_area_um2,2.41965e+06
 arborg_qpe,excepted_endpoints,4134
 arborg_qpe,exceptions,8
-arborg_qpe,hold_slack_ns,0.090215
+arborg_qpe,hold_slack_ns,0.047775
 arborg_qpe,iteration_cycle_margin,1462
 arborg_qpe,max_delays_ns,47.142
 arborg_qpe,period_ns,7.142
-arborg_qpe,power_mw,44.2578
-arborg_qpe,setup_slack_ns,0.35703
+arborg_qpe,power_mw,44.0632
+arborg_qpe,setup_slack_ns,0.614409
 arborg_qpe,synth_cells,33682
 arborg_qpe,timed_endpoints,28116
-arborg_qpe,wire_length_um,3.75423e+06
+arborg_qpe,wire_length_um,3.60971e+06

@@ -64,6 +64,9 @@ check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/$(corner)_compare.tx
 	done; exit $$status
 
 # The comparison is kept when it fails too, so that the exit criteria can read its figure.
+# The port tables stay, since the exit criteria hold each comparison to the tables it was made from.
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/$(corner)_flat.txt $(VIEW_CHECK)/$(corner)_model.txt)
+
 $(VIEW_CHECK)/%_compare.txt: $(VIEW_CHECK)/%_flat.txt $(VIEW_CHECK)/%_model.txt scripts/compare_port_slack.tcl
 	tclsh scripts/compare_port_slack.tcl $* $(VIEW_CHECK)/$*_flat.txt $(VIEW_CHECK)/$*_model.txt $(VIEW_LIMIT_NS) \
 	  > $@.part || true
