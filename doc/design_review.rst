@@ -75,9 +75,10 @@ Findings of the first review
      - The root sits at the band's west end, clk enters at the east end of
        the west strip, and the 2.4 ns target includes the late derate.
      - ``make clock-report`` on the routed layout: insertion delay and skew
-       over every sink, memory clock pins included. The layout of commit
-       046119d reads 2.536 ns and 0.521 ns, inside the caps of 2.7 and
-       0.6 ns and above the targets of 2.4 and 0.4 ns.
+       over every sink, memory clock pins included. The release layout reads
+       2.264 ns and 0.335 ns, inside the caps of 2.7 and 0.6 ns and the
+       targets of 2.4 and 0.4 ns, after the ECO stage's clock trims
+       (runs/24-edge-gaps-and-eco.rst).
    * - 8
      - A warm start after a core reset or a SIZE change reads duals that are
        random or of another shape.

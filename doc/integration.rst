@@ -5,31 +5,202 @@ The chip places four arborg_qpe macros in a row, west to east, with engine_id
 strapped to 0, 1, 2 and 3. Neighbours abut: the east edge of one macro touches
 the west edge of the next, and the chain pins meet with no cell and no routing
 between them. The host drives the load chain into the west end of the row and
-reads the result chain from the same end.
+reads the result chain from the same end. The macro is 1,270.08 um wide and
+1,905.12 um high, in the R0 orientation only.
 
-In this release the memories stand flush with each macro's east edge, and
-the kit's generated nBuLay under them comes within 0.4 um of the well of the
-next macro's west rows, where rules NBL.b and NBL.d of the kit's DRC deck ask
-for 1.5 um and 2.2 um. An abutted row therefore fails those two rules at every
-seam. Moving the memories 2.88 um west of the east edge would leave 3.27 um of
-PWell there.
+Figures in these notes come from the layout of the release run
+(runs/25-release.rst) unless a section names another run.
 
-Views
------
+Hand-off package
+----------------
 
-The chip top receives the GDS, the LEF, Liberty models at the slow, typical
-and fast corners, and the pin-order file, all built by ``make views``. The
-Liberty models describe port timing against the clock pins. They carry no
-internal register-to-register paths, so the two clock requirements below are
-the chip's own to meet.
+``make handoff`` builds the package that the chip top reads, from the
+engine's signed-off layout, into build/handoff/arborg_qpe. It is built only
+from a layout whose whole sign-off run passed, and the stream in it is the one
+that sign-off checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - arborg_qpe.gds
+     - stream of the signed-off layout, memories included
+   * - arborg_qpe.lef
+     - abstract, with obstructions that follow the metal
+   * - arborg_qpe.pins
+     - pin order by edge, with offsets, layers and directions
+   * - arborg_qpe_slow.lib, arborg_qpe_typ.lib, arborg_qpe_fast.lib
+     - port timing at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C
+   * - arborg_qpe.v, arborg_qpe.pg.v
+     - final netlist without and with supply pins, fill and decap cells left
+       out, antenna diodes kept
+   * - arborg_qpe_slow.spef, arborg_qpe_typ.spef, arborg_qpe_fast.spef
+     - sign-off's own extraction at its three corners
+   * - arborg_qpe.func.sdc, arborg_qpe.shift.sdc
+     - constraints by mode, with every figure a number
+   * - manifest.json
+     - SHA-256, size and origin of every file, the commit and the sign-off
+       verdict
+
+Each Liberty model is written in a session of its own from the functional
+constraints without their driving cells, so that no corner takes another's
+delays and no arc counts the driver of the clock port. The models carry port
+timing against clk and aclk, and the clock insertion delay as
+min_clock_tree_path and max_clock_tree_path arcs. They carry no internal
+register-to-register paths. The memories' fast view is characterised at
+-55 C, not at the cells' -40 C, and it is used as it stands.
+
+In the constraints of the package the port delays count from the register
+that -reference_pin names, the one nearest the mean clock arrival. The files
+hold no source line and no helper procedure. Each is read back in OpenSTA with
+the package's netlist and extraction before it is packaged, and its worst
+setup and hold slack must lie within 5 ps of sign-off's at every corner. Loads
+are in pF and times in ns.
+
+manifest.json holds the keys design, commit (with -dirty appended when the
+work tree had changes), changed_files, signoff (report path and SHA-256,
+verdict, time and version) and files (name, SHA-256, size in bytes and origin
+of each file).
+
+Pin-order file
+--------------
+
+The pin-order file lists one pin a line after two comment lines::
+
+    # arborg_qpe 1270.080 x 1905.120 um
+    # edge offset_um pin layer direction, offsets from the south-west corner
+    west 603.120 result_out_data[0] Metal3 output
+
+The edge is west, east, north or south. The offset runs along the edge from
+the south-west corner, in x on the north and south edges and in y on the west
+and east edges. Every west pin has an east twin at the same offset on the
+same layer, so that two macros abut pin to pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - 120 (load_in, result_out)
+     - Metal3
+   * - east
+     - 120 (load_out, result_in)
+     - Metal3
+   * - north
+     - 107 (AXI4-Lite, irq)
+     - Metal2
+   * - south
+     - 24 (clocks, resets, engine_id, scan)
+     - Metal2
+
+Abutment
+--------
+
+Copies abut east edge to west edge in R0, at the same y. The chain pins then
+meet at the same offsets, and the pair's layout and sign-off (arborg_pair)
+check one such seam, which stands for every seam of the row. A pin-order check
+(``make pair-layout``) holds the 120 chain pins of the package to their
+neighbours'.
+
+The memories stand 2.88 um off the north, east and south edges, and the kit's
+deck generates nBuLay under them to 0.33 um inside their outlines, so the
+macro's nBuLay stays 3.21 um from every edge. No row, cell or fill lies in
+those gaps. The rest of each edge is the end of a standard-cell row or a row
+itself, and shapes of the cells, rails, pins and supply straps reach to the
+edge or just past it. ``scripts/edge_report.py`` measures the nearest drawn
+shape of each layer from the release GDS. nBuLay is not drawn, and its figure
+is the memories' gap plus the 0.33 um by which the deck generates it inside
+their outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - West
+     - East
+     - South
+     - North
+   * - nBuLay (generated)
+     - none within 10 um
+     - 3.21
+     - 3.21
+     - 3.21
+   * - NWell
+     - -0.24
+     - -0.24
+     - 1.75
+     - 1.75
+   * - Activ
+     - 0.00
+     - 0.00
+     - -0.15
+     - -0.15
+   * - GatPoly
+     - 0.16
+     - 0.16
+     - 0.39
+     - 0.29
+   * - Metal1 (rails)
+     - 0.00
+     - 0.00
+     - -0.22
+     - -0.22
+   * - Metal2 (north and south pins)
+     - 0.32
+     - 0.38
+     - -0.14
+     - -0.14
+   * - Metal3 (chain pins)
+     - 0.00
+     - 0.00
+     - -0.10
+     - -0.10
+   * - Metal4
+     - 0.38
+     - 0.42
+     - -0.14
+     - -0.14
+   * - Metal5
+     - 0.34
+     - 0.39
+     - -0.31
+     - -0.31
+   * - TopMetal1 (supply straps)
+     - 2.85
+     - 2.40
+     - -0.63
+     - -0.63
+   * - Memories
+     - 482.72
+     - 2.88
+     - 2.88
+     - 2.88
+
+Distances are in um from the die edge; a negative figure is a shape that
+reaches past the edge. A neighbour on the west or east edge must be another
+copy, or a block whose edge is a standard-cell row of the same kit on the same
+3.78 um row grid, and it must keep its own nBuLay 2.2 um or more from the
+shared edge (NBL.d), as the macro does. The cells' wells and diffusion reach
+the edge as they do inside a row, so they abut cleanly with such rows. The
+north and south edges are not abutted in the pair. A block placed there must
+keep its nBuLay 2.2 um from the edge, and its shapes clear of the macro's by
+the kit's spacing rules, counted from the shapes that reach past the edge
+(0.63 um for TopMetal1, 0.22 um for Metal1). TopMetal2 is free over the whole
+macro.
 
 Clocks
 ------
 
-clk and aclk must reach each macro's pins with the rising edge of aclk within
-0.10 ns of the matching rising edge of clk. The macro's timing assumes this
-skew in both directions between the two clocks. aclk is clk divided by two in
-the chip's clock generator, edge-aligned.
+clk and aclk enter on the south edge, at 466.56 um and 446.88 um. aclk is clk
+divided by two in the chip's clock generator, edge-aligned, and both must
+reach each macro's pins with the rising edge of aclk within 0.10 ns of the
+matching rising edge of clk. The macro's timing assumes this skew in both
+directions between the two clocks.
 
 Abutted neighbours must see their clk pins within 0.15 ns of each other. The
 chain ports are constrained with minimum input and output delays of -0.15 ns,
@@ -37,22 +208,73 @@ so a larger skew between neighbours can break hold on the chains in one
 direction or the other, and no cell may be added between the macros to repair
 it.
 
-The macro's clock insertion delay is at most 2.7 ns at the slow corner and is
-the same in every copy, so one clock branch per macro balanced to the same
-length keeps the array at one latency.
+Inside the macro, by ``make clock-report`` at the slow corner with the late
+derate, the clock insertion delay is 2.264 ns at most (cap 2.7 ns), the skew
+over every sink 0.335 ns (cap 0.6 ns), and the mean arrival of aclk lies
+0.013 ns after that of clk. Every copy is the same layout, so one clock branch
+per macro balanced to the same length keeps the array at one latency.
 
 Resets
 ------
 
-rst_n and aresetn are common to every macro of an array. Each may be asserted
+rst_n resets the core and aresetn the AXI4-Lite slave and the register file.
+Both are common to every macro of an array. Each may be asserted
 asynchronously and must be held low for at least four cycles of its clock.
-Their release is synchronised inside each macro.
+Their release is synchronised inside each macro, and each may be asserted
+without the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - At the ports while it is asserted
+   * - rst_n
+     - load_out and result_out carry no valid word, words on load_in and
+       result_in are discarded, and a solve in progress is lost without
+       result words or interrupt. The AXI4-Lite slave keeps working.
+   * - aresetn
+     - Every AXI4-Lite ready is low and no response is driven, and irq falls.
+       The core keeps running and finishes a solve in progress.
+
+After release, the word present at the third rising edge of the clock that
+samples the reset high is the first that the chains take, and the first valid
+word leaves one cycle after the fourth, as the interface manual states under
+Resets.
 
 Power
 -----
 
-The macro's supply pins are TopMetal1 straps across the whole core. TopMetal2
-is left free inside the macro for the chip's straps, which must cross every
-TopMetal1 strap of each supply at a pitch of 75.6 um or less, as the pair's
-grid does with straps 4 um wide. The macro's static IR-drop share is 2% of the
-supply, with 1% left for the chip's grid down to the TopMetal1 pins.
+The macro's supply pins are TopMetal1 straps, 2.2 um wide, across the whole
+core height: 17 on VDD at x = 13.6 + 75.6 k um and 18 on VSS at
+x = 51.4 + 75.6 k um. TopMetal2 is left free inside the macro for the chip's
+straps, which must cross every TopMetal1 strap of each supply at a pitch of
+75.6 um or less. The pair's grid lays them horizontally, 4 um wide, with VDD
+at y = 69.14 + 75.6 k um and VSS at y = 31.34 + 75.6 k um from the macro's
+south edge, and sign-off feeds the macro's static IR analysis at exactly
+those crossings (425 points on each net).
+
+The macro's static IR-drop share is 2% of the supply, with 1% left for the
+chip's grid down to the TopMetal1 pins. At the crossings the drop is 0.066%
+on VDD and 0.076% on VSS at 44.06 mW, sign-off's power on the workload run
+at the typical corner. Idle, with every clock gate closed, the standard cells
+take 4.18 mW against 32.42 mW at full load (12.89%, ``make power-ratio``),
+and the memories add 2.07 mW at full load.
+
+Scan
+----
+
+The macro has eight scan chains of 698 or 699 flip-flops, with scan_in[7:0]
+and scan_out[7:0] on the south edge. Shift runs in the shift mode, with
+scan_en and test_mode at 1 and both clocks in phase at 25 MHz (40 ns).
+test_mode bypasses the reset synchronisers. Six lockup latches
+(sg13g2_dllrq_1) stand where a chain passes from the clk tree to the aclk
+tree. ``make scan-sim`` shifts a pattern through every chain of the final
+netlist.
+
+Engine ID
+---------
+
+engine_id[1:0] enters on the south edge and must be strapped to the macro's
+place in the row, 0 at the west end. It is static: a macro takes only the load
+words whose tag[11:10] equals it, and tags its result words with it.

@@ -821,16 +821,21 @@ cells after scan replacement. The core area is therefore (0.630 + 0.652) /
 um (rounded to the placement grid). The first placed run records these
 figures.
 
-The memories sit in two groups flush with the east core edge, with their pin
-edges facing a horizontal datapath band that spans the full core width across
-the middle of the core. The north group holds, from the band outward, factor0,
+The memories sit in two groups at the east core edge, with their pin edges
+facing a horizontal datapath band that spans the full core width across the
+middle of the core. Every memory stands 2.88 um in from the east edge, and
+the outermost memory of each group 2.88 um in from the north or south edge,
+so that the nBuLay that the kit's deck generates under the memories keeps the
+2.2 um of PWell that rule NBL.d asks against the wells of an abutted
+neighbour. The north group holds, from the band outward, factor0,
 factor1, dual and stage0 in orientation R0, and the south group factor2,
 primal and stage1 in orientation MX, so that every pin edge faces the band.
 Each memory has a channel of at least 80 um on its pin edge for its wrapper
 registers and their wiring. The north group then spans 4 x 118.78 + 3 x 80 =
 715 um and the south group 3 x 118.78 + 2 x 80 = 516 um, the band takes the
-remaining height, about 674 um, and a strip about 486 um wide runs along the
-west edge beside both groups. The band covers 1,270 x 674 um = 0.856 mm2. The
+remaining height less the two edge gaps, about 668 um, and a strip about
+483 um wide runs along the west edge beside both groups. The band covers
+1,270 x 668 um = 0.848 mm2. The
 units planned for it (the lane, the operand network, the divider and the clip
 unit) hold about 64% of the cells, or about 0.40 mm2, which puts the band near
 47% density if they all stay in it.

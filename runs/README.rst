@@ -226,6 +226,70 @@ timer unless a record says otherwise.
      -
      - 15 seam markers
      - 7,356 (pair's own cells)
+   * - 24-edge-gaps-and-eco
+     - memories 2.88 um off the edges, seven layouts to f5ff7a6
+     - GDS, sign-off's slack, electrical, clocks and routing
+     - +0.614 (sign-off, layout g)
+     - 0
+     - +0.048 (sign-off, layout g)
+     -
+     - 0
+     - 701,057 (layout g)
+
+Clock figures by layout
+-----------------------
+
+Insertion delay and skew over every sink at the slow corner with the late derate, and the mean arrival
+of aclk minus that of clk, from ``make clock-report`` or the clock report of each record. They show how
+far the clock trees moved between layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Insertion delay (ns)
+     - Skew (ns)
+     - aclk minus clk (ns)
+   * - 11-routed-clock-repair
+     - 2.686
+     - 0.434
+     -
+   * - 12-shorter-trunk
+     - 2.771
+     - 0.669
+     -
+   * - 14-root-at-channel-mouths, four variants
+     - 2.516 to 2.731
+     - 0.600 to 0.831
+     -
+   * - 16-final
+     - 2.789
+     - 0.468
+     - +0.137
+   * - 18-trunk-at-pin
+     - 2.595
+     - 0.643
+     - +0.145
+   * - 20-closure (046119d)
+     - 2.536
+     - 0.521
+     - -0.057
+   * - 22-seam-drc, four variants
+     - 2.571 to 2.845
+     - 0.493 to 0.773
+     - -0.087 to +0.183
+   * - 24-edge-gaps-and-eco, a and b (no ECO)
+     - 2.526 to 3.094
+     - 0.639 to 0.849
+     - -0.336 to -0.136
+   * - 24-edge-gaps-and-eco, c to g (ECO stage)
+     - 2.216 to 2.640
+     - 0.295 to 0.452
+     - -0.087 to +0.049
+   * - 24-edge-gaps-and-eco, g (f5ff7a6)
+     - 2.264
+     - 0.335
+     - +0.013
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of each level. It is written by
 ``signoff run signoff/arborg_qpe.toml --record`` and ``signoff run signoff/arborg_pair.toml --record``,
