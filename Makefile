@@ -38,7 +38,7 @@ ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.mk flow/eco.tcl flow/layer_rc.tcl fl
   $(ECO_REPAIR_TCL))
 FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 
-.PHONY: ci synth netlist floorplan place cts grt route eco final equivalence check-floorplan ci-flow clean-flow signoff \
+.PHONY: ci synth netlist floorplan place cts grt route eco final readme-picture equivalence check-floorplan ci-flow clean-flow signoff \
   clock-report scan-sim
 
 # the README's test command: every check of a landing
@@ -188,6 +188,14 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_image.tcl > $(BUILD)/final_image.log 2>&1 \
 	  || { tail -20 $(BUILD)/final_image.log; exit 1; }
 	touch $@
+
+# the README's picture, a few hundred pixels wide
+README_PICTURE := doc/figures/arborg_qpe.png
+readme-picture: final
+	IMAGE_DEF=$(abspath $(BUILD)/final.def) IMAGE_FILE=$(abspath $(README_PICTURE)) IMAGE_RESOLUTION=4.5 \
+	  IMAGE_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_image.tcl > $(BUILD)/readme_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
 
 # checks
 check-floorplan: place

@@ -11,4 +11,6 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 2.0 {*}$options $::env(IMAGE_FILE)
+# microns per pixel
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
