@@ -78,7 +78,7 @@ Findings of the first review
        over every sink, memory clock pins included. The release layout reads
        2.264 ns and 0.335 ns, inside the caps of 2.7 and 0.6 ns and the
        targets of 2.4 and 0.4 ns, after the ECO stage's clock trims
-       (runs/24-edge-gaps-and-eco.rst).
+       (run record Edge gaps and the ECO stage).
    * - 8
      - A warm start after a core reset or a SIZE change reads duals that are
        random or of another shape.

@@ -8,8 +8,8 @@ between them. The host drives the load chain into the west end of the row and
 reads the result chain from the same end. The macro is 1,270.08 um wide and
 1,905.12 um high, in the R0 orientation only.
 
-Figures in these notes come from the layout of the release run
-(runs/25-release.rst) unless a section names another run.
+Figures in these notes come from the layout of the release run (run record
+Release) unless a section names another run.
 
 Hand-off package
 ----------------
@@ -55,7 +55,7 @@ register-to-register paths. The memories' fast view is characterised at
 
 In the constraints of the package the port delays count from the register
 that -reference_pin names, the one nearest the mean clock arrival. The files
-hold no source line and no helper procedure. Each is read back in OpenSTA with
+hold no source command and no procedure call. Each is read back in OpenSTA with
 the package's netlist and extraction before it is packaged, and its worst
 setup and hold slack must lie within 5 ps of sign-off's at every corner. Loads
 are in pF and times in ns.
@@ -112,10 +112,9 @@ deck generates nBuLay under them to 0.33 um inside their outlines, so the
 macro's nBuLay stays 3.21 um from every edge. No row, cell or fill lies in
 those gaps. The rest of each edge is the end of a standard-cell row or a row
 itself, and shapes of the cells, rails, pins and supply straps reach to the
-edge or just past it. ``scripts/edge_report.py`` measures the nearest drawn
-shape of each layer from the release GDS. nBuLay is not drawn, and its figure
-is the memories' gap plus the 0.33 um by which the deck generates it inside
-their outlines.
+edge or just past it. ``make edge-report`` measures the nearest drawn shape of
+each layer from the release GDS. nBuLay is not drawn. Distances are in um from
+the die edge, and a negative figure is a shape that reaches past the edge.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +124,7 @@ their outlines.
      - East
      - South
      - North
-   * - nBuLay (generated)
+   * - nBuLay (generated under the memories)
      - none within 10 um
      - 3.21
      - 3.21
@@ -170,7 +169,7 @@ their outlines.
      - 0.39
      - -0.31
      - -0.31
-   * - TopMetal1 (supply straps)
+   * - TopMetal1 (straps and routing)
      - 2.85
      - 2.40
      - -0.63
@@ -181,11 +180,11 @@ their outlines.
      - 2.88
      - 2.88
 
-Distances are in um from the die edge; a negative figure is a shape that
-reaches past the edge. A neighbour on the west or east edge must be another
-copy, or a block whose edge is a standard-cell row of the same kit on the same
-3.78 um row grid, and it must keep its own nBuLay 2.2 um or more from the
-shared edge (NBL.d), as the macro does. The cells' wells and diffusion reach
+A neighbour on the west or east edge must be another copy, or a block whose
+edge is a standard-cell row of the same kit on the same 3.78 um row grid. The
+macro's NWell reaches 0.24 um past those edges, so the neighbour must keep its
+own nBuLay at least 2.44 um from the shared edge (2.2 um of NBL.d plus that
+overhang), as the macro keeps 3.21 um. The cells' wells and diffusion reach
 the edge as they do inside a row, so they abut cleanly with such rows. The
 north and south edges are not abutted in the pair. A block placed there must
 keep its nBuLay 2.2 um from the edge, and its shapes clear of the macro's by
@@ -246,8 +245,9 @@ Power
 -----
 
 The macro's supply pins are TopMetal1 straps, 2.2 um wide, across the whole
-core height: 17 on VDD at x = 13.6 + 75.6 k um and 18 on VSS at
-x = 51.4 + 75.6 k um. TopMetal2 is left free inside the macro for the chip's
+core height: 17 on VDD at x = 13.6 + 75.6 k um and 17 on VSS at
+x = 51.4 + 75.6 k um, with one short VSS piece at x = 473.42 um by the north
+edge. TopMetal2 is left free inside the macro for the chip's
 straps, which must cross every TopMetal1 strap of each supply at a pitch of
 75.6 um or less. The pair's grid lays them horizontally, 4 um wide, with VDD
 at y = 69.14 + 75.6 k um and VSS at y = 31.34 + 75.6 k um from the macro's
@@ -258,8 +258,9 @@ The macro's static IR-drop share is 2% of the supply, with 1% left for the
 chip's grid down to the TopMetal1 pins. At the crossings the drop is 0.066%
 on VDD and 0.076% on VSS at 44.06 mW, sign-off's power on the workload run
 at the typical corner. Idle, with every clock gate closed, the standard cells
-take 4.18 mW against 32.42 mW at full load (12.89%, ``make power-ratio``),
-and the memories add 2.07 mW at full load.
+take 4.18 mW against 32.42 mW at full load (12.89%, ``make power-ratio`` in
+the release run), and the memories add 2.07 mW at full load by the same
+run.
 
 Scan
 ----

@@ -823,11 +823,12 @@ figures.
 
 The memories sit in two groups at the east core edge, with their pin edges
 facing a horizontal datapath band that spans the full core width across the
-middle of the core. Every memory stands 2.88 um in from the east edge, and
-the outermost memory of each group 2.88 um in from the north or south edge,
-so that the nBuLay that the kit's deck generates under the memories keeps the
-2.2 um of PWell that rule NBL.d asks against the wells of an abutted
-neighbour. The north group holds, from the band outward, factor0,
+middle of the core. Every memory stands 2.88 um (six sites) in from the east
+edge, and the outermost memory of each group 2.88 um in from the north or
+south edge. The kit's deck generates nBuLay under the memories up to 0.33 um
+inside their outlines, and rule NBL.d asks 2.2 um of PWell between it and the
+wells of an abutted neighbour, whose cells reach 0.24 um past its edge, so
+the gap needs 2.11 um and six sites leave 0.77 um in hand. The north group holds, from the band outward, factor0,
 factor1, dual and stage0 in orientation R0, and the south group factor2,
 primal and stage1 in orientation MX, so that every pin edge faces the band.
 Each memory has a channel of at least 80 um on its pin edge for its wrapper
@@ -835,10 +836,9 @@ registers and their wiring. The north group then spans 4 x 118.78 + 3 x 80 =
 715 um and the south group 3 x 118.78 + 2 x 80 = 516 um, the band takes the
 remaining height less the two edge gaps, about 668 um, and a strip about
 483 um wide runs along the west edge beside both groups. The band covers
-1,270 x 668 um = 0.848 mm2. The
-units planned for it (the lane, the operand network, the divider and the clip
-unit) hold about 64% of the cells, or about 0.40 mm2, which puts the band near
-47% density if they all stay in it.
+1,270 x 668 um = 0.848 mm2. The units planned for it (the lane, the operand
+network, the divider and the clip unit) hold about 64% of the cells, or about
+0.40 mm2, which puts the band near 47% density if they all stay in it.
 
 The FMA lanes and the operand network spread across the band, facing the
 factor memories' pin edges. The divider and the clip unit sit at the band's

@@ -11,7 +11,7 @@ built with the flow of commit 40c1641, failed the clock report badly::
 
 Its latest sinks were the write-data registers of u_sram_stage0, behind a leaf buffer (sg13g2_buf_8)
 driving 0.25 pF along the channel, and its earliest the memories' own clock pins, 0.36 ns before the
-clk mean. The routed clock repair of the route hook improved clk skew from 751 to 605 ps in its first
+clk mean. The routed clock repair of the route hook improved the skew of clk alone from 751 to 605 ps in its first
 round and then undid that round for a single routing violation, which the router placed over
 u_sram_factor0 ("fewer wires over blocks"). Each of these causes moved between layouts, so the fixes
 below work on the extracted routed trees rather than on the tree builder's estimate.
@@ -87,7 +87,7 @@ capacitance); setup and hold are the flow's final report unless marked as sign-o
 Before the ECO, the routed trees of these layouts lay between 2.44 and 3.09 ns of insertion delay and
 0.64 and 0.85 ns of skew; after it, between 2.22 and 2.64 ns and 0.30 and 0.45 ns, every one within
 both caps. Sign-off's clocks check failed layout e on 26 register clock pins at 182 ps of slew at the
-typical corner (limit 150 ps): each was driven by one of the ECO's delay cells that served a whole
+typical corner (limit 150 ps). Each was driven by one of the ECO's delay cells that served a whole
 group of registers. The final ECO gives such a cell a buffer and sizes up the driver of any sink whose
 edge is slow, and layout g passed sign-off's slack, electrical, clocks and routing checks::
 

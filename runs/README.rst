@@ -231,16 +231,16 @@ timer unless a record says otherwise.
      - GDS, sign-off's slack, electrical, clocks and routing
      - +0.614 (sign-off, layout g)
      - 0
-     - +0.048 (sign-off, layout g)
+     - +0.048 (sign-off, fast corner, layout g)
      -
      - 0
-     - 701,057 (layout g)
+     - 696,855 (layout g)
    * - 25-release
      - 0dbcbc6 and the release commit, clean checkouts
      - make signoff: SIGNOFF PASS of arborg_qpe, SIGNOFF OPEN of arborg_pair on its two 'tool:' rows
      - +0.614 (sign-off)
      - 0
-     - +0.048 (sign-off)
+     - +0.048 (sign-off, fast corner)
      -
      - 0 at both levels
      - 696,855

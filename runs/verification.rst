@@ -255,7 +255,7 @@ in a design file with the seven plusargs.
      - Command and folder
    * - Mutants before, seed 1
      - ``signoff run signoff/arborg_pair.toml --only mutants -j 4`` into
-       build/signoff/lead_pair_mutants
+       build/signoff/pair_mutants_before
    * - Mutants after, seed 1
      - ``signoff run build/pairver/pairver.toml --only mutants -j 4`` into
        build/signoff/pairver_mutants

@@ -14,6 +14,7 @@ SOUTH = ["clk", "aclk", "rst_n", "aresetn", "engine_id", "scan_en", "test_mode",
 
 NBULAY_INSET_UM = 0.33
 NBL_TO_WELL_UM = 2.2
+NWELL_OVERHANG_UM = 0.24
 
 failures = []
 
@@ -194,9 +195,11 @@ def main():
 
         # edge keep-outs
         # The kit's deck draws nBuLay under a memory's wells to NBULAY_INSET_UM inside its outline, and it
-        # must keep NBL_TO_WELL_UM of PWell from a well beyond the die edge.
-        if edge_gap + NBULAY_INSET_UM < NBL_TO_WELL_UM:
-            fail(f"edge gap {edge_gap} um leaves {edge_gap + NBULAY_INSET_UM:.2f} um to the edge, "
+        # must keep NBL_TO_WELL_UM of PWell from a well beyond the die edge, which the cells of an abutted
+        # neighbour push NWELL_OVERHANG_UM past it.
+        clearance = edge_gap + NBULAY_INSET_UM - NWELL_OVERHANG_UM
+        if clearance < NBL_TO_WELL_UM:
+            fail(f"edge gap {edge_gap} um leaves {clearance:.2f} um from nBuLay to a neighbour's well, "
                  f"{NBL_TO_WELL_UM} um needed")
         outer = {"stage0": top - boxes["stage0"][3], "stage1": boxes["stage1"][1] - bottom}
         for role, gap in outer.items():
@@ -218,9 +221,9 @@ def main():
                     crossing.append(f"row at ({x:.2f}, {y:.2f})")
         if crossing:
             fail(f"{len(crossing)} rows reach into the edge gaps, first {crossing[0]}")
-        elif not [gap for gap in outer.values() if gap < edge_gap - 0.001]:
+        elif clearance >= NBL_TO_WELL_UM and not [gap for gap in outer.values() if gap < edge_gap - 0.001]:
             passed(f"edge gaps of at least {edge_gap} um east, north and south of the memories, "
-                   f"{edge_gap + NBULAY_INSET_UM:.2f} um from nBuLay to the edge, blocked and free of rows")
+                   f"{clearance:.2f} um from nBuLay to a neighbour's well, blocked and free of rows")
     else:
         band_bottom, band_top, strip_right = bottom, top, right
 

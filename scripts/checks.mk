@@ -38,3 +38,9 @@ IR_STRAPS := --pitch 75.6 --vdd-offset 69.14 --vss-offset 31.34
 .PHONY: ir-sources
 ir-sources: final
 	$(PYTHON) scripts/ir_sources.py --def $(BUILD)/final.def $(IR_STRAPS) --check signoff/arborg_qpe.toml
+
+# nearest shape of each layer at every edge, for the integration notes
+.PHONY: edge-report
+edge-report: final
+	$(PYTHON_EXE) scripts/edge_report.py --gds $(BUILD)/final.gds --top $(DESIGN) --width 1270.08 --height 1905.12 \
+	  --macro $(SRAM_NAME)

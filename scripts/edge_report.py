@@ -61,7 +61,7 @@ def main():
         row = f"{name:<12}"
         for edge, strip in strips.items():
             if index is None:
-                row += f"{'-':>10}"
+                row += f"{'absent':>10}"
                 continue
             region = db.Region(top.begin_shapes_rec_touching(index, strip))
             if region.is_empty():

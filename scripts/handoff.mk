@@ -60,7 +60,7 @@ $(HANDOFF)/arborg_qpe.v $(HANDOFF)/arborg_qpe.pg.v &: $(QPE_FINAL_ODB) scripts/h
 	  $(call run_pnr,scripts/handoff_netlist.tcl) > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	  || { rm -f $(HANDOFF)/arborg_qpe.v $(HANDOFF)/arborg_qpe.pg.v; tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 
-# Constraints by mode with the helper's port references resolved on the final layout, read back in
+# Constraints by mode with sign-off's port references resolved on the final layout, read back in
 # another timer before they go into the package.
 $(HANDOFF)/arborg_qpe.%.sdc: constraints/arborg_qpe.%.sdc $(QPE_FINAL_ODB) $(HANDOFF_SPEFS) $(HANDOFF)/arborg_qpe.v \
   $(QPE_SIGNOFF)/report.json scripts/resolve_sdc.tcl scripts/sdc_readback.tcl scripts/check_handoff_sdc.py

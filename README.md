@@ -13,13 +13,13 @@ interrupt.
 
 *arborg_qpe as routed (1,270.08 x 1,905.12 um), memories in green 2.88 um
 off the north, east and south edges, clock nets drawn over the cells. Drawn by
-make readme-picture; full-size pictures of both levels are in doc/figures/.*
+make readme-picture. Full-size pictures of both levels are in doc/figures/.*
 
 **Release 1.0** is the commit tagged v1.0. A `make signoff` from a
 clean checkout of it gives SIGNOFF PASS for arborg_qpe, and SIGNOFF OPEN for
-the abutted pair arborg_pair, whose only open rows are the two that begin
-with 'tool:' in signoff/pending, where the sign-off command cannot judge a
-level without registers of its own (runs/25-release.rst). The project's own
+the abutted pair arborg_pair, whose only open rows are the two 'tool:' rows
+of signoff/pending. The command counts the pair's port budgets from the
+pair's own registers, and it has none (run record Release). The project's own
 checks and all six exit criteria pass on the same build.
 
 The RTL was frozen at commit 3d08e71. It has changed once since, for a failing
@@ -30,14 +30,14 @@ case, and the one-hot phase copy now has an initial value (commits a23b225 and
 
 ## Targets and measured results
 
-Figures come from the release run (runs/25-release.rst), a `make signoff` on a
+Figures come from the release run (run record Release), a `make signoff` on a
 clean checkout of the commit tagged v1.0, unless a row says otherwise. The run
 records are in runs/.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Full-size iteration, one trial, LANES = 1 | at most 36,000 cycles | 34,538 cycles | met (testbench workload run) |
-| Size | about 32,000 cells, corrected to 34,000 | 33,682 cells after synthesis, 42,446 after layout | recorded (runs/01-sizing.rst) |
+| Size | about 32,000 cells, corrected to 34,000 | 33,682 cells after synthesis, 42,446 after layout | recorded (run records Sizing and Release) |
 | Outline | 1.5 aspect, 53% utilisation at the first floorplan, frozen at 1,270.08 x 1,905.12 um | 2.4197 mm2, 53.00% | met |
 | Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative | +0.614 ns | met |
 | Hold slack, every corner | not negative | +0.048 ns | met |
@@ -52,7 +52,7 @@ records are in runs/.
 | DRC and LVS | clean | clean at both levels, the abutted seam included (memories as the kit's black boxes) | met |
 | Liberty port timing against the macro's STA | within 100 ps | worst 13.7 ps at slow, 12.4 typical, 10.4 fast | met (make check-views) |
 | Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +2.431 ns, hold +0.692 ns, 0 cells; flat pair timing: setup +0.614 ns, hold +0.048 ns | met (make pair-chain-timing, make pair-timing) |
-| Sign-off | SIGNOFF PASS at both levels | arborg_qpe: SIGNOFF PASS, 29 checks; arborg_pair: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows | met for arborg_qpe, open for arborg_pair by the command's limits |
+| Sign-off | SIGNOFF PASS at both levels | arborg_qpe: SIGNOFF PASS, 29 checks; arborg_pair: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows | met for arborg_qpe, open for arborg_pair (two 'tool:' rows) |
 
 ## What is closed and what is open
 
@@ -68,18 +68,19 @@ Closed:
   FMA lane, the divider, the interfaces and the core (rtl/, tests/unit/).
 - The self-checking testbenches of both levels, written from the documents
   (tb/), with the memory access rules checked at the macro pins. At the macro
-  level the mutant check catches 30 of 30, and coverage is 99.5% of lines and
-  98.8% of branches. The pair's mutant check catches 26 of 30 against its bar
-  of 26.
+  level the mutant check catches 30 of 30 and 16 of 20 of the control draw,
+  and coverage is 99.5% of lines and 98.8% of branches. The pair's mutant
+  check catches 26 of 30 against its bar of 26, and 17 of 20 of the control
+  draw.
 - Constraints for the func and shift modes at both levels; the flow through
   synthesis, floorplan, scan, power grid, placement, clock trees, routing,
   routed repair, the ECO stage and GDS; equivalence of the placed netlist
   against the RTL.
 - Memories 2.88 um off the north, east and south edges, so that an abutted row
-  passes DRC at every seam (runs/24-edge-gaps-and-eco.rst).
+  passes DRC at every seam (run record Edge gaps and the ECO stage).
 - The ECO stage on the routed database (make eco), which trims the routed
-  clock trees and repairs timing, and brought the clock figures of seven
-  layouts within both caps (runs/24-edge-gaps-and-eco.rst).
+  clock trees and repairs timing, and brought the clock figures of all five
+  layouts it ran on within both caps (same record).
 - The hand-off package (make handoff) and the exit criteria read from it
   (make exit-criteria).
 - The project's own checks: floorplan, edge keep-outs and scan targets, scan
@@ -96,9 +97,13 @@ Open:
   the 120 chain nets, which join abutted pins with no wire, as unextracted.
   Both rows begin with 'tool:' in signoff/pending, and the flat timing of the
   pair and the chain timing by the Liberty views stand in.
-- Seven mutants survive at the two levels (pair 13, 15, 22, 30 and macro 95,
-  104, 111). None changes anything at a port or memory pin, for the reasons in
-  runs/verification.rst, and their proofs stayed undecided.
+- Eleven mutants survive in the release run: pair 13, 15, 22 and 30 of the
+  full draw, pair 94, 102 and 112 and macro 94, 95, 104 and 111 of the
+  control draw. Pair 13, 15, 22 and 30 and macro 95, 104 and 111 are argued,
+  and in part probed, not to change a port or memory pin (run record
+  Testbench strengthening against mutants and coverage, section Memory access
+  rules and the last survivors); the others were not examined, since both
+  control bars are met. Their proofs stayed undecided.
 - The core reset's recovery paths from u_core_reset.stage2 run through a long
   chain of repair buffers, and their slack moves most between layouts.
 - The north and south edges are not abutted in any checked layout. The
@@ -124,8 +129,8 @@ change that moves the main figures. Stage targets: `make synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `eco`, `final`, `views`, `handoff`,
 `pair-synth` and `pair-layout`; check targets: `check-floorplan`,
 `equivalence`, `clock-report`, `ir-sources`, `scan-sim`, `reset-check`,
-`power-ratio`, `check-views`, `pair-timing`, `pair-chain-timing` and
-`exit-criteria`; `make cases` rewrites tests/cases from the model and
+`power-ratio`, `check-views`, `pair-timing`, `pair-chain-timing`,
+`edge-report` and `exit-criteria`; `make cases` rewrites tests/cases from the model and
 `make readme-picture` draws the picture above. Build outputs go to build/, which should be
 a link to a folder in a cache area; every stage reruns only when the content
 of its inputs changes.
@@ -137,7 +142,8 @@ Required tools:
   tools/README.rst, with their versions and the step each one runs;
 - OpenROAD-flow-scripts with the ihp-sg13g2 platform ($FLOW_HOME), OpenROAD,
   Verilator and the IHP SG13G2 PDK ($PDK_ROOT);
-- gcc, GNU make and Python 3 with NumPy.
+- gcc, GNU make and Python 3 with NumPy, and a Python with the klayout module
+  in $PYTHON_EXE for `make edge-report`.
 
 ## Repository
 
