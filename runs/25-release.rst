@@ -3,7 +3,8 @@ Release
 
 The closed layout was signed off twice from a clean checkout, each time with
 ``make signoff`` in a new clone whose build/ was a link to an empty folder in
-the cache area, an empty HOME and 4 layout threads.
+the cache area, an empty HOME and 4 layout threads. Release 1.0 is the commit
+of the second run, 817f5d1, tagged v1.0.
 
 First run, commit 0dbcbc6
 -------------------------
@@ -77,3 +78,55 @@ run of 908aca2 had found 15 markers of NBL.b and NBL.d at the seam
 Sign-off's figures of arborg_qpe in this run: setup +0.614 ns, hold +0.048 ns,
 44.06 mW on the workload, IR drop 0.066% on VDD and 0.076% on VSS at the 425
 feed points of each net, 31,814 cells without buffers and ties.
+
+Release run, commit 817f5d1 (v1.0)
+----------------------------------
+
+Command: ``make signoff``, without recording, so that sign-off's record check
+held the run to the figures of the first. It took 37 min 10 s, and every step
+passed::
+
+    PASS layout (166 s)
+    PASS views (7 s)
+    PASS signoff-arborg_qpe (1185 s)
+    PASS handoff (78 s)
+    PASS floorplan-check (1 s)
+    PASS clock-report (5 s)
+    PASS ir-sources (1 s)
+    PASS scan-shift (3 s)
+    PASS reset-check (0 s)
+    PASS power-ratio (327 s)
+    PASS liberty-against-sta (2 s)
+    PASS pair-layout (11 s)
+    PASS signoff-arborg_pair (434 s)
+    PASS pair-flat-timing (8 s)
+    PASS pair-chain-timing (1 s)
+    PASS exit-criteria (1 s)
+    16 passed, 0 failed
+
+The verdicts::
+
+    SIGNOFF PASS arborg_qpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN arborg_pair (not signed off): 28 passed; open: parasitics, slack; not applicable: frozen, rebuilt, goals, faults
+
+arborg_pair's open checks are its two 'tool:' rows of signoff/pending::
+
+    OPEN  parasitics   0 of 3 items passed
+          fail slow_1p08V_125C: 120 of 1108 loaded nets have no or partial parasitics ... [open: tool: ...]
+    OPEN  slack        30 of 36 items passed
+          fail hold/func/slow_1p08V_125C: -1.7336 ns (at least 0), s_axi1_rready to u_engine1/s_axi_rready ... [open: tool: ...]
+
+The layout is the same as that of the first run (the final DEF is identical),
+and sign-off's record check passed on all 15 recorded figures of arborg_qpe.
+The exit criteria printed the same six lines as the first run's repeat above.
+The package's manifest names commit 817f5d1 without local changes and the
+sign-off report of 22:46:08 UTC with verdict PASS.
+
+Other figures of this run, not in the table of the README: arborg_pair's
+static IR drop is 0.085% on VDD and 0.082% on VSS against its 1% share, fed
+over the pair's TopMetal2 pins with each engine's power from the pair's
+workload (88.90 mW for both); the memories of one engine take 2.07 mW at full
+load by ``make power-ratio``. The scan chains hold 698 or 699 flip-flops each,
+with 6 lockup latches, and the shift test passed on all eight.
+
+Differences from the README: none. The README's figures are this run's.

@@ -236,7 +236,7 @@ timer unless a record says otherwise.
      - 0
      - 696,855 (layout g)
    * - 25-release
-     - 0dbcbc6 and the release commit, clean checkouts
+     - 0dbcbc6, then 817f5d1 (v1.0), clean checkouts
      - make signoff: SIGNOFF PASS of arborg_qpe, SIGNOFF OPEN of arborg_pair on its two 'tool:' rows
      - +0.614 (sign-off)
      - 0

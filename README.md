@@ -15,7 +15,7 @@ interrupt.
 off the north, east and south edges, clock nets drawn over the cells. Drawn by
 make readme-picture. Full-size pictures of both levels are in doc/figures/.*
 
-**Release 1.0** is the commit tagged v1.0. A `make signoff` from a
+**Release 1.0** is commit 817f5d1, tagged v1.0. A `make signoff` from a
 clean checkout of it gives SIGNOFF PASS for arborg_qpe, and SIGNOFF OPEN for
 the abutted pair arborg_pair, whose only open rows are the two 'tool:' rows
 of signoff/pending. The command counts the pair's port budgets from the
@@ -31,7 +31,7 @@ case, and the one-hot phase copy now has an initial value (commits a23b225 and
 ## Targets and measured results
 
 Figures come from the release run (run record Release), a `make signoff` on a
-clean checkout of the commit tagged v1.0, unless a row says otherwise. The run
+clean checkout of commit 817f5d1 (v1.0), unless a row says otherwise. The run
 records are in runs/.
 
 | Target | Specification | Measured | State |
@@ -52,7 +52,7 @@ records are in runs/.
 | DRC and LVS | clean | clean at both levels, the abutted seam included (memories as the kit's black boxes) | met |
 | Liberty port timing against the macro's STA | within 100 ps | worst 13.7 ps at slow, 12.4 typical, 10.4 fast | met (make check-views) |
 | Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +2.431 ns, hold +0.692 ns, 0 cells; flat pair timing: setup +0.614 ns, hold +0.048 ns | met (make pair-chain-timing, make pair-timing) |
-| Sign-off | SIGNOFF PASS at both levels | arborg_qpe: SIGNOFF PASS, 29 checks; arborg_pair: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows | met for arborg_qpe, open for arborg_pair (two 'tool:' rows) |
+| Sign-off | SIGNOFF PASS at both levels | arborg_qpe: SIGNOFF PASS, 30 checks; arborg_pair: SIGNOFF OPEN, 28 checks pass, 2 'tool:' rows | met for arborg_qpe, open for arborg_pair (two 'tool:' rows) |
 
 ## What is closed and what is open
 
