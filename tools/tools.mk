@@ -81,3 +81,29 @@ define run_equivalence
 	  status=$$?; tail -15 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
+
+# A routed netlist defeats the synthesis stages as hints where timing repair exchanged two inputs of a
+# cell. The proof then takes two runs: the routed netlist against a copy with those inputs put back,
+# register by register with nothing held, and that copy against the RTL with release 1.0's sized stage
+# plus the ECO's logic as the hint. $(1) folder, $(2) ECO netlist, $(3) netlist before repair, $(4) the
+# release 1.0 stages.
+define run_eco_equivalence
+	rm -rf $(1) && mkdir -p $(1)/netlists/in $(1)/rtl/in
+	$(PYTHON) tools/eqcheck/pin_swaps.py --lib $(SLOW_LIB) --before $(3) --after $(2) --output $(1)/prepared.v
+	cp $(1)/prepared.v $(1)/netlists/in/golden.v && cp $(2) $(1)/netlists/in/candidate.v
+	$(PYTHON) tools/eqcheck/job.py --paired --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --clock clk --clock aclk --budget $(EQCHECK_BUDGET_S) > $(1)/netlists/job.yaml
+	cd "$$(realpath $(1)/netlists)" && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -3 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: netlist against its copy, exit $$status, not proved"; exit 1; fi
+	$(SYNTH_EXE) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
+	  --findings $(1)/rtl/in/findings.txt -o $(1)/rtl/in/ref.v $(RTL_FILES) > $(1)/rtl/ref.log 2>&1 \
+	  || { tail -20 $(1)/rtl/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck/drop_ports.py scan_out < $(1)/prepared.v > $(1)/rtl/in/net.v
+	$(PYTHON) tools/eqcheck/eco_hint.py --stages $(4) --output $(1)/rtl/in/stages
+	$(PYTHON) tools/eqcheck/job.py --top $(DESIGN) --findings $(1)/rtl/in/findings.txt --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --clock clk --clock aclk --hold scan_en=0 --budget $(EQCHECK_BUDGET_S) > $(1)/rtl/job.yaml
+	cd "$$(realpath $(1)/rtl)" && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -3 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: copy against the RTL, exit $$status, not proved"; exit 1; fi
+endef

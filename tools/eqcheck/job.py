@@ -10,7 +10,26 @@ parser.add_argument("--hold", action="append", default=[], help="input=value hel
 parser.add_argument("--budget", type=int, required=True, help="wall-clock budget in seconds")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--findings", default="in/findings.txt")
+parser.add_argument("--paired", action="store_true",
+                    help="two netlists, register by register, with nothing held: in/golden.v and in/candidate.v")
 args = parser.parse_args()
+
+quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
+if args.paired:
+    print("\n".join([
+        "input_paths:",
+        "  - in/golden.v",
+        "  - in/candidate.v",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(args.lib)}",
+        "registers: paired",
+        f"clock: {quoted(args.clock)}",
+        f"budget_wall_s: {args.budget}",
+        f"threads: {args.threads}",
+        "report_json: report.json",
+    ]))
+    raise SystemExit(0)
 
 # An x, an undriven net or a full_case of the reference may take any value in the netlist.
 loose = {"x", "undriven", "full_case", "parallel_case"}
@@ -19,7 +38,6 @@ if os.path.exists(args.findings):
     with open(args.findings) as findings:
         kinds = {line.split()[0] for line in findings if line.strip()}
 
-quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
 constants = ", ".join(item.replace("=", ": ") for item in args.hold)
 lines = [
     "input_paths:",
