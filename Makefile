@@ -16,6 +16,37 @@ ORFS_RESULTS = $(abspath $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base)
 ORFS_REPORTS = $(abspath $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base)
 STAMPS := $(BUILD)/stamps
 
+# release
+# Release 1.1 is the release 1.0 database with the engine-ID ECO (eco/). Both stay buildable: RELEASE=1.0
+# takes the views, the sign-off, the hand-off package and the pair from the 1.0 database alone.
+RELEASE ?= 1.1
+ECO_BUILD := build/arborg_qpe_eco
+ifeq ($(RELEASE),1.0)
+QPE_BUILD := $(BUILD)
+QPE_CONFIG := signoff/arborg_qpe.toml
+QPE_NAME := arborg_qpe
+QPE_SIGNOFF := build/signoff/$(QPE_NAME)
+HANDOFF := build/handoff/arborg_qpe
+PAIR_BUILD := build/arborg_pair
+PAIR_DESIGN_JSON := designs/arborg_pair.json
+PAIR_CONFIG := signoff/arborg_pair.toml
+PAIR_NAME := arborg_pair
+PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
+else ifeq ($(RELEASE),1.1)
+QPE_BUILD := $(ECO_BUILD)
+QPE_CONFIG := signoff/arborg_qpe_eco.toml
+QPE_NAME := arborg_qpe-eco
+QPE_SIGNOFF := build/signoff/$(QPE_NAME)
+HANDOFF := build/handoff/arborg_qpe_eco
+PAIR_BUILD := build/arborg_pair_eco
+PAIR_DESIGN_JSON := designs/arborg_pair_eco.json
+PAIR_CONFIG := signoff/arborg_pair_eco.toml
+PAIR_NAME := arborg_pair-eco
+PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+
 include tools/tools.mk
 include model/model.mk
 include flow/eco.mk
@@ -45,9 +76,9 @@ FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 ci:
 	bash scripts/ci.sh
 
-# every level to GDS, the sign-off command and the project's own checks
+# every level to GDS, the sign-off command and the project's own checks, for release 1.1 or RELEASE=1.0
 signoff:
-	bash scripts/signoff.sh
+	RELEASE=$(RELEASE) bash scripts/signoff.sh
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/pdn-$(PDN_KEY)
@@ -62,7 +93,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/placed.def
 
 # synthesis
 $(STAMPS)/synth-$(SYNTH_KEY):
@@ -198,13 +229,15 @@ readme-picture: final
 	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
 
 # checks
+# The placed layout, or the final layout of an ECO, which adds cells to the release 1.0 layout.
+FLOORPLAN_DEF ?= $(if $(filter 1.0,$(RELEASE)),$(BUILD)/placed.def,$(QPE_BUILD)/final.def)
 check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --floorplan-def $(BUILD)/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --floorplan-def $(BUILD)/floorplan.def \
 	  --config flow/config.mk --scan-report $(BUILD)/scan_replace.rpt
 
 # insertion delay and skew over every sink, against the specification's targets and caps
-CLOCK_DEF ?= $(BUILD)/final.def
-CLOCK_REPORT ?= $(BUILD)/clock_report.txt
+CLOCK_DEF ?= $(QPE_BUILD)/final.def
+CLOCK_REPORT ?= $(QPE_BUILD)/clock_report.txt
 clock-report: final
 	CLOCK_DEF=$(abspath $(CLOCK_DEF)) CLOCK_REPORT=$(abspath $(CLOCK_REPORT)) CLOCK_SDC=$(abspath $(SDC)) \
 	  CLOCK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef" \
@@ -216,9 +249,9 @@ clock-report: final
 	cat $(CLOCK_REPORT)
 
 # scan shift through every chain of a netlist, by default the final one
-SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_NETLIST ?= $(QPE_BUILD)/final.v
 scan-sim: final
-	sh tests/scan/run.sh $(SCAN_NETLIST) $(BUILD)/scan_stitch.rpt $(BUILD)/scan_sim
+	sh tests/scan/run.sh $(SCAN_NETLIST) $(BUILD)/scan_stitch.rpt $(QPE_BUILD)/scan_sim
 
 equivalence: place
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/placed.v,$(BUILD)/synth/stages)
@@ -230,3 +263,4 @@ include scripts/checks.mk
 include tools/pair.mk
 include flow/pair/pair.mk
 include scripts/handoff.mk
+include eco/engine_id.mk

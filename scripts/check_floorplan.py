@@ -91,7 +91,9 @@ class Def:
         self.rows = [(int(x) / self.scale, int(y) / self.scale, int(count), int(step) / self.scale)
                      for x, y, count, step in re.findall(
                          r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
-        self.layers_used = set(re.findall(r"(?:LAYER|ROUTED|NEW|FIXED)\s+(Metal\d|TopMetal\d)\b", text))
+        # A routed DEF names layers in its non-default rules too, which are rules and not shapes.
+        shapes = re.sub(r"^NONDEFAULTRULES \d+ ;.*?^END NONDEFAULTRULES", "", text, flags=re.S | re.M)
+        self.layers_used = set(re.findall(r"(?:LAYER|ROUTED|NEW|FIXED)\s+(Metal\d|TopMetal\d)\b", shapes))
         self.blockages = [[int(value) / self.scale for value in box] for box in re.findall(
             r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", self.section(text, "BLOCKAGES", True))]
 

@@ -20,8 +20,8 @@ POWER_LIMIT_PCT := 15
 
 exit-criteria:
 	@$(PYTHON) scripts/exit_criteria.py --pending signoff/pending \
-	  --signoff arborg_qpe=build/signoff/arborg_qpe/report.json \
-	  --signoff arborg_pair=build/signoff/arborg_pair/report.json --allow-open arborg_pair \
+	  --signoff $(QPE_NAME)=$(QPE_SIGNOFF)/report.json \
+	  --signoff $(PAIR_NAME)=$(PAIR_SIGNOFF)/report.json --allow-open $(PAIR_NAME) \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(VIEW_CHECK)/$(corner)_compare.txt) --liberty-limit-ns $(VIEW_LIMIT_NS) \
 	  $(foreach file,$(HANDOFF)/arborg_qpe.lef $(HANDOFF_LIBS) $(QPE_BUILD)/final.v $(QPE_BUILD)/final_report.spef,--inputs liberty=$(file)) \
 	  --chains $(PAIR_CHAINS)/report.txt --chain-modes "$(PAIR_MODES)" --chain-corners "$(VIEW_CORNERS)" \
@@ -37,10 +37,17 @@ IR_STRAPS := --pitch 75.6 --vdd-offset 69.14 --vss-offset 31.34
 
 .PHONY: ir-sources
 ir-sources: final
-	$(PYTHON) scripts/ir_sources.py --def $(BUILD)/final.def $(IR_STRAPS) --check signoff/arborg_qpe.toml
+	$(PYTHON) scripts/ir_sources.py --def $(QPE_BUILD)/final.def $(IR_STRAPS) --check $(QPE_CONFIG)
 
 # nearest shape of each layer at every edge, for the integration notes
 .PHONY: edge-report
 edge-report: final
-	$(PYTHON_EXE) scripts/edge_report.py --gds $(BUILD)/final.gds --top $(DESIGN) --width 1270.08 --height 1905.12 \
+	$(PYTHON_EXE) scripts/edge_report.py --gds $(QPE_BUILD)/final.gds --top $(DESIGN) --width 1270.08 --height 1905.12 \
 	  --macro $(SRAM_NAME)
+
+# what the chip top sees change between the two releases' abstracts and Liberty views
+.PHONY: view-diff
+view-diff:
+	$(MAKE) --no-print-directory views RELEASE=1.0
+	$(MAKE) --no-print-directory views RELEASE=1.1
+	$(PYTHON) scripts/view_diff.py --before $(BUILD)/views --after $(ECO_BUILD)/views

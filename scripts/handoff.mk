@@ -1,7 +1,6 @@
 # hand-off package of the engine, from its signed-off layout
 QPE_FINAL_GDS := $(QPE_FINAL_ODB:.odb=.gds)
-QPE_SIGNOFF := build/signoff/arborg_qpe
-HANDOFF_WORK := build/handoff/work
+HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_MODES := func shift
 
 # sign-off's extraction corner behind each corner of the views
@@ -24,8 +23,8 @@ HANDOFF_FILES := $(HANDOFF)/arborg_qpe.gds $(HANDOFF)/arborg_qpe.lef $(HANDOFF)/
 
 # The manifest is written on every call, because the commit can change when no file does.
 handoff: $(HANDOFF_FILES)
-	$(PYTHON) scripts/handoff_manifest.py --package $(HANDOFF) --report $(QPE_SIGNOFF)/report.json \
-	  --config signoff/arborg_qpe.toml --parasitics $(QPE_SIGNOFF)/parasitics --gds arborg_qpe.gds \
+	$(PYTHON) scripts/handoff_manifest.py --package $(HANDOFF) --release $(RELEASE) --report $(QPE_SIGNOFF)/report.json \
+	  --config $(QPE_CONFIG) --parasitics $(QPE_SIGNOFF)/parasitics --gds arborg_qpe.gds \
 	  --copy arborg_qpe.gds=$(QPE_FINAL_GDS) --copy arborg_qpe.lef=$(QPE_VIEWS)/arborg_qpe.lef \
 	  --copy arborg_qpe.pins=$(QPE_VIEWS)/arborg_qpe.pins \
 	  $(foreach corner,$(VIEW_CORNERS),--copy arborg_qpe_$(corner).lib=$(QPE_VIEWS)/arborg_qpe_$(corner).lib) \

@@ -45,6 +45,7 @@ def git(*arguments):
 def main():
     parser = argparse.ArgumentParser(description="check the hand-off package against its sign-off run and list it")
     parser.add_argument("--package", required=True)
+    parser.add_argument("--release", required=True, help="the release that the package belongs to")
     parser.add_argument("--report", required=True, help="the engine's report.json")
     parser.add_argument("--config", required=True, help="the engine's sign-off configuration")
     parser.add_argument("--parasitics", required=True, help="folder of sign-off's extraction")
@@ -126,6 +127,7 @@ def main():
     stamp = datetime.datetime.fromtimestamp(report_path.stat().st_mtime, datetime.timezone.utc)
     manifest = {
         "design": report.get("top"),
+        "release": arguments.release,
         "commit": commit + ("-dirty" if changes else ""),
         "changed_files": [line[3:] for line in changes],
         "signoff": {
@@ -141,8 +143,8 @@ def main():
     partial.write_text(json.dumps(manifest, indent=2) + "\n")
     partial.replace(target)
 
-    print(f"{target}: {len(files)} files, commit {manifest['commit']}, sign-off {report['verdict']} "
-          f"of {manifest['signoff']['time']}")
+    print(f"{target}: release {arguments.release}, {len(files)} files, commit {manifest['commit']}, "
+          f"sign-off {report['verdict']} of {report.get('name')} at {manifest['signoff']['time']}")
     for entry in files:
         print(f"  {entry['sha256'][:16]}  {entry['bytes']:>10}  {entry['name']}  ({entry['origin']})")
     return 0

@@ -1,13 +1,10 @@
-QPE_BUILD := build/arborg_qpe
 # the engine's final database, from which its views and the hand-off package are written
 QPE_FINAL_ODB ?= $(QPE_BUILD)/final.odb
 QPE_VIEWS := $(QPE_BUILD)/views
 # The pair reads the engine from the hand-off package alone.
-HANDOFF := build/handoff/arborg_qpe
-PAIR_BUILD := build/arborg_pair
 PAIR_LAYOUT := $(PAIR_BUILD)/layout
 PAIR_RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  designs/arborg_pair.json)
+  $(PAIR_DESIGN_JSON))
 
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
@@ -93,7 +90,7 @@ $(VIEW_CHECK)/%_model.txt: $(VIEW_MODELS)/arborg_qpe_%.lib $(VIEW_MODELS)/arborg
 # pair netlist, with the engines as boxes
 pair-synth: $(PAIR_BUILD)/synth.v
 
-$(PAIR_BUILD)/synth.v: $(PAIR_RTL) designs/arborg_pair.json $(PAIR_SYNTH_SCRIPT) tools/pair.mk
+$(PAIR_BUILD)/synth.v: $(PAIR_RTL) $(PAIR_DESIGN_JSON) $(PAIR_SYNTH_SCRIPT) tools/pair.mk
 	$(call run_pair_synth,$(PAIR_BUILD)/synth_box,$(PAIR_RTL),$@)
 
 # pair layout
