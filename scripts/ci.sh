@@ -49,22 +49,35 @@ step unit-core bash tests/unit/core/run.sh verilator 1
 step signoff-arborg_qpe signoff_step "$logs/signoff-arborg_qpe" signoff/arborg_qpe.toml --only lock,design,bench,mutants,coverage
 step signoff-arborg_pair signoff_step "$logs/signoff-arborg_pair" signoff/arborg_pair.toml --only lock,design,bench
 
+# testbenches of release 1.1 on the patched RTL
+step eco-sources make eco-sources
+step signoff-arborg_qpe-eco signoff_step "$logs/signoff-arborg_qpe-eco" signoff/arborg_qpe_eco.toml \
+  --only lock,design,bench,mutants --out build/signoff/ci-eco
+step signoff-arborg_pair-eco signoff_step "$logs/signoff-arborg_pair-eco" signoff/arborg_pair_eco.toml \
+  --only lock,design,bench --out build/signoff/ci-pair-eco
+
 # flow through global placement, then equivalence
 step flow make ci-flow
 step equivalence make equivalence
 
-# layout to GDS, with the project's clock and scan checks and sign-off's timing checks
+# release 1.0 layout to GDS and the release 1.1 ECO on it, with the project's clock and scan checks on the
+# ECO's layout and sign-off's timing and frozen checks
 step layout make final
+step eco-layout make eco-layout build/arborg_qpe_eco/final.gds
+step eco-floorplan-check make check-floorplan
 step clock-report make clock-report
 step ir-sources make ir-sources
 step scan-shift make scan-sim
-step timing-arborg_qpe signoff_step "$logs/timing-arborg_qpe" signoff/arborg_qpe.toml --only slack,electrical,clocks,parasitics \
-  --out build/signoff/ci-timing
+step timing-arborg_qpe-eco signoff_step "$logs/timing-arborg_qpe-eco" signoff/arborg_qpe_eco.toml \
+  --only slack,electrical,clocks,parasitics,frozen --out build/signoff/ci-timing
 
 # constraints and taps before routing
 step early-arborg_qpe signoff_step "$logs/early-arborg_qpe" signoff/arborg_qpe.toml --early build/arborg_qpe/placed.def
-step netlist-arborg_pair make pair-synth
+step netlist-arborg_pair make pair-synth RELEASE=1.0
 step early-arborg_pair signoff_step "$logs/early-arborg_pair" signoff/arborg_pair.toml --early build/arborg_pair/synth.v
+step netlist-arborg_pair-eco make pair-synth
+step early-arborg_pair-eco signoff_step "$logs/early-arborg_pair-eco" signoff/arborg_pair_eco.toml \
+  --early build/arborg_pair_eco/synth.v
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
