@@ -15,9 +15,11 @@ Hand-off package
 ----------------
 
 ``make handoff`` builds the package that the chip top reads, from the
-engine's signed-off layout, into build/handoff/arborg_qpe. It is built only
-from a layout whose whole sign-off run passed, and the stream in it is the one
-that sign-off checked.
+engine's signed-off layout. The package of release 1.1 goes into
+build/handoff/arborg_qpe_eco, and ``make handoff RELEASE=1.0`` builds that of
+release 1.0 into build/handoff/arborg_qpe. A package is built only from a
+layout whose whole sign-off run passed, and the stream in it is the one that
+sign-off checked.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +62,8 @@ the package's netlist and extraction before it is packaged, and its worst
 setup and hold slack must lie within 5 ps of sign-off's at every corner. Loads
 are in pF and times in ns.
 
-manifest.json holds the keys design, commit (with -dirty appended when the
-work tree had changes), changed_files, signoff (report path and SHA-256,
+manifest.json holds the keys design, release, commit (with -dirty appended
+when the work tree had changes), changed_files, signoff (report path and SHA-256,
 verdict, time and version) and files (name, SHA-256, size in bytes and origin
 of each file).
 
@@ -279,3 +281,54 @@ Engine ID
 engine_id[1:0] enters on the south edge and must be strapped to the macro's
 place in the row, 0 at the west end. It is static: a macro takes only the load
 words whose tag[11:10] equals it, and tags its result words with it.
+From release 1.1, firmware reads the strap in CONFIG[9:8] on each macro's
+own AXI4-Lite slave, which shows a wrong strap or two slaves swapped in the
+fabric before a problem is sent. Release 1.0 reads 0 there.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 is the 1.0 layout with six added cells and the 22 nets that join
+them routed again, so a chip top built on the 1.0 package keeps its
+floorplan, pins, straps, abutment and edge distances. ``make view-diff``
+compares the abstracts and Liberty views of the two releases. In the build of
+the release run of 1.1 it found the following. The netlists and constraints
+were compared with those of the 1.0 package from a run of ``make signoff
+RELEASE=1.0`` on the release 1.1 commit (run record Engine-ID ECO); the
+streams were not compared shape by shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change from 1.0 to 1.1
+   * - arborg_qpe.gds
+     - six cells near the AXI4-Lite read path and the wires of 22 nets, all
+       inside the west 520 um, none on TopMetal1 or TopMetal2; the edge
+       distances above are unchanged
+   * - arborg_qpe.lef
+     - the same pins and shapes, with supply pins listed first; obstructions
+       on Metal2 to Metal5 differ inside the west 600 um where the new wires
+       run
+   * - arborg_qpe.pins
+     - identical
+   * - arborg_qpe_*.lib
+     - setup and hold arcs from engine_id[1:0] to aclk; a later setup
+       requirement for s_axi_arvalid (0.81 ns against -0.54 ns at slow),
+       s_axi_araddr (up to 0.27 ns more) and engine_id against clk (0.30 ns
+       more at slow, with a hold requirement 0.26 ns less); 66 tables at slow
+       change by more than 5 ps
+   * - arborg_qpe.v, arborg_qpe.pg.v
+     - the six cells added, every other instance the same by name and cell
+   * - arborg_qpe.func.sdc, arborg_qpe.shift.sdc
+     - identical but for the first line, which names the database they
+       were resolved on
+   * - arborg_qpe_*.spef
+     - extracted again by sign-off, with the 22 rewired nets
+   * - manifest.json
+     - release 1.1
+
+engine_id is a strap, so its new arcs to aclk matter only where the top
+times the strap as a signal. Sign-off of release 1.1 meets the AXI4-Lite port
+budget of 7.1 ns with the later requirement of s_axi_arvalid.

@@ -45,7 +45,7 @@ Ports
      - in
      - south
      - clk
-     - Strapped engine number, static
+     - Strapped engine number, static, also read in CONFIG
    * - load_in_data[63:0], load_in_tag[11:0], load_in_valid
      - in
      - west
@@ -304,7 +304,11 @@ next start.
      - CONFIG
      - R
      - per build
-     - [1:0] LANES, [7:4] FMA latency in cycles
+     - [1:0] LANES, [7:4] FMA latency in cycles, [9:8] ENGINE_ID
+
+ENGINE_ID is the value of engine_id at the edge of the read's address
+handshake, so that firmware can tell which engine answers at an address. It
+was added in release 1.1, and release 1.0 reads 0 in CONFIG[9:8].
 
 irq is high while DONE is set in both IRQ_STATUS and IRQ_ENABLE. It changes
 only on rising edges of aclk.

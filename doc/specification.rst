@@ -680,7 +680,10 @@ handshake completes at E3. Only OKAY and SLVERR are returned, so bit 0 of
 BRESP and RRESP is tied to 0.
 
 The register file (qpe_regs) runs on aclk without a clock gate. Any register
-number above that of CONFIG returns SLVERR.
+number above that of CONFIG returns SLVERR. CONFIG[9:8] reads the engine_id
+pins as they stand at the edge of the read's address handshake, so that
+firmware can check which engine answers at an address. Release 1.0 reads 0 in
+those bits. Every other bit of every register reads the same in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +705,7 @@ number above that of CONFIG returns SLVERR.
      - core registers, read directly
      - core reset
    * - CONFIG
-     - constants LANES and FMA_LATENCY
+     - constants LANES and FMA_LATENCY, and engine_id
      -
 
 .. list-table::
@@ -724,6 +727,9 @@ number above that of CONFIG returns SLVERR.
    * - done_event
      - clk to aclk
      - pulse of two clk cycles
+   * - engine_id (port)
+     - clk to aclk
+     - static strap, read by CONFIG without a synchroniser (release 1.1)
 
 A write of 1 to CTRL[0] with WSTRB[0] sets abort_pulse at the write edge, and
 it falls at the next aclk edge. irq is a register of its own, loaded with the
@@ -876,3 +882,15 @@ they hold data for several cycles. The chain stages' data registers are gated
 by their valid bits. The chain valid bits, the register file and the control
 state machine stay on free-running branches. aclk has its own tree, with its
 root delay set so that its mean arrival matches that of clk within 0.15 ns.
+
+Releases
+--------
+
+Release 1.0 is the first hardened macro. Release 1.1 adds ENGINE_ID to CONFIG
+and is otherwise the 1.0 layout. Its RTL is the 1.0 RTL with one patch, which
+passes engine_id to the register file and drives CONFIG[9:8] from it. The 1.1
+layout is the 1.0 final layout with six standard cells added in free sites:
+an address decode of CONFIG (four cells) and an AND-OR gate ahead of the D pin
+of each of the read data registers of bits 8 and 9. Every 1.0 cell, the clock
+tree, the pins and the outline stay where they are, and only the nets with new
+pins are routed again.
