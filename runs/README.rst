@@ -244,6 +244,16 @@ timer unless a record says otherwise.
      -
      - 0 at both levels
      - 696,855
+   * - 26-engine-id-eco
+     - v1.1, clean checkout
+     - make signoff: the 1.0 database and the ECO on it; SIGNOFF PASS of arborg_qpe-eco, SIGNOFF OPEN of
+       arborg_pair-eco on its two 'tool:' rows
+     - +0.614 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast corner)
+     -
+     - 0 at both levels
+     - 696,929
 
 Clock figures by layout
 -----------------------
@@ -299,7 +309,12 @@ far the clock trees moved between layouts.
      - 2.264
      - 0.335
      - +0.013
+   * - 26-engine-id-eco (v1.1)
+     - 2.264
+     - 0.334
+     - +0.014
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of each level. It is written by
 ``signoff run signoff/arborg_qpe.toml --record`` and ``signoff run signoff/arborg_pair.toml --record``,
-and sign-off's record check compares each later run against it.
+and of release 1.1's configurations arborg_qpe-eco and arborg_pair-eco in the same way, and sign-off's
+record check compares each later run against it.

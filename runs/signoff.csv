@@ -12,6 +12,19 @@ arborg_pair,setup_slack_ns,0.016193
 arborg_pair,synth_cells,2
 arborg_pair,timed_endpoints,1196
 arborg_pair,wire_length_um,23084.2
+arborg_pair-eco,cell_area_um2,7355.58
+arborg_pair-eco,core_area_um2,5.08088e+06
+arborg_pair-eco,die_area_um2,5.11182e+06
+arborg_pair-eco,excepted_endpoints,16
+arborg_pair-eco,exceptions,10
+arborg_pair-eco,hold_slack_ns,-1.72694
+arborg_pair-eco,max_delays_ns,47.142
+arborg_pair-eco,period_ns,7.142
+arborg_pair-eco,power_mw,88.9035
+arborg_pair-eco,setup_slack_ns,0.015124
+arborg_pair-eco,synth_cells,2
+arborg_pair-eco,timed_endpoints,1196
+arborg_pair-eco,wire_length_um,23084.2
 arborg_qpe,bench_idle_end_ns,36338.5
 arborg_qpe,bench_idle_start_ns,628.496
 arborg_qpe,bench_iteration_cycles,34538
@@ -30,3 +43,21 @@ arborg_qpe,setup_slack_ns,0.614409
 arborg_qpe,synth_cells,33682
 arborg_qpe,timed_endpoints,28116
 arborg_qpe,wire_length_um,3.60971e+06
+arborg_qpe-eco,bench_idle_end_ns,36338.5
+arborg_qpe-eco,bench_idle_start_ns,628.496
+arborg_qpe-eco,bench_iteration_cycles,34538
+arborg_qpe-eco,bench_lanes,1
+arborg_qpe-eco,cell_area_um2,696929
+arborg_qpe-eco,core_area_um2,2.41965e+06
+arborg_qpe-eco,die_area_um2,2.41965e+06
+arborg_qpe-eco,excepted_endpoints,4134
+arborg_qpe-eco,exceptions,8
+arborg_qpe-eco,hold_slack_ns,0.047775
+arborg_qpe-eco,iteration_cycle_margin,1462
+arborg_qpe-eco,max_delays_ns,47.142
+arborg_qpe-eco,period_ns,7.142
+arborg_qpe-eco,power_mw,44.0653
+arborg_qpe-eco,setup_slack_ns,0.614408
+arborg_qpe-eco,synth_cells,33689
+arborg_qpe-eco,timed_endpoints,28116
+arborg_qpe-eco,wire_length_um,3.61171e+06

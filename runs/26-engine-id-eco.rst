@@ -1,0 +1,274 @@
+Engine-ID ECO (release 1.1)
+===========================
+
+Release 1.1 makes the engine_id strap readable in CONFIG[9:8], so that
+firmware can see a wrong strap or two slaves swapped in the fabric. It is made
+as a functional ECO on the release 1.0 layout. The RTL, testbenches and flow
+scripts of 1.0 are unchanged, and make still rebuilds the 1.0 database bit for
+bit. The RTL and testbench changes are the patches eco/engine_id_rtl.patch and
+eco/engine_id_tb.patch, which make applies to a copy in build/eco/src, and the
+layout change is flow/eco_engine_id.tcl on the 1.0 final database.
+
+The change
+----------
+
+In qpe_regs the CONFIG read becomes
+``{CONFIG_VALUE[31:10], engine_id, CONFIG_VALUE[7:0]}``. RDATA is loaded from
+the read multiplexer at the address handshake, so bits 8 and 9 need a term
+that is high for a CONFIG read with the strap bit set, ORed into the existing
+next-state logic of the two read data registers. For a CONFIG read that
+logic gives 0 in both bits, so the OR gives the patched RTL's value. The
+other 30 bits and every other register read as before.
+
+Layout edit
+-----------
+
+The script reads the 1.0 final database and finds what it edits by name: the
+read data registers ``u_axi.s_axi_rdata[8]`` and ``[9]``, the ARREADY
+register, and the input buffers of s_axi_araddr[11:2], s_axi_arvalid and
+engine_id[1:0], each found from its port. It adds six cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Location (um)
+   * - eco_config_high_u, sg13g2_nor4_1
+     - araddr[9:6] all low
+     - 267.36, 1901.34
+   * - eco_config_low_u, sg13g2_nor3_1
+     - araddr[11:10] and araddr[2] low
+     - 268.32, 1897.56
+   * - eco_config_valid_u, sg13g2_and4_1
+     - araddr[5:3] high and ARVALID
+     - 298.08, 1901.34
+   * - eco_config_read_u, sg13g2_and4_1
+     - CONFIG address (0x038) with ARVALID and ARREADY
+     - 327.84, 1878.66
+   * - eco_rdata_8_u, eco_rdata_9_u, sg13g2_a21o_1
+     - strap bit AND CONFIG read, OR the old D net, into the register's D
+     - 345.12, 990.36 and 331.68, 971.46
+
+Each cell takes the nearest run of sites that holds only fill and has no
+Metal1, Metal2, Via1 or Via2 shape over it, and the fill that it does not
+cover goes back in place (91,197 of the 91,207 fill cells stand as in 1.0).
+No 1.0 cell is moved, resized or removed, and the clock tree is not touched.
+No flip-flop is added, so the scan chains are those of 1.0.
+
+.. figure:: ../doc/figures/arborg_qpe_eco_nets.png
+   :width: 40%
+
+   The 22 nets with new pins over the west 640 um of the layout, drawn by
+   make eco-picture from the ECO's final DEF. The decode cells sit near the
+   north edge and the two AND-OR cells beside the read data registers.
+
+The 22 nets with new pins (6 new, 16 rewired) are routed in a session of
+their own in which every other net of the 1.0 layout is a special net, and
+their wiring is spliced into the edited DEF. An incremental global and
+detailed route of the same edit, tried first, moved three neighbouring nets,
+one of them a clock leaf, and the frozen check then counted 25 rerouted nets.
+With the other nets held, none moves. The finishing session checks the
+spliced layout with the router's checker, the wiring and the antenna rules,
+and writes the database, DEF, netlist and extraction. It takes the 1.0
+database's wire and via resistance, which the flow's stages had written into
+the technology, so that the extraction equals 1.0's on every net the ECO did
+not touch.
+
+The ECO's report (build/arborg_qpe_eco/eco_report.txt), from the flow's own
+timer at the slow and fast corners::
+
+    before: setup 0.539 ns slow, 2.881 ns fast; hold 0.151 ns slow, 0.048 ns fast
+    before: u_axi.s_axi_rdata\[8\]$_DFFE_PP0P_/D setup 4.033 ns slow, hold 0.183 ns fast
+    before: u_axi.s_axi_rdata\[9\]$_DFFE_PP0P_/D setup 4.092 ns slow, hold 0.149 ns fast
+    after: u_axi.s_axi_rdata\[8\]$_DFFE_PP0P_/D setup 2.275 ns slow, hold 0.234 ns fast
+    after: u_axi.s_axi_rdata\[9\]$_DFFE_PP0P_/D setup 2.250 ns slow, hold 0.197 ns fast
+    after: setup 0.539 ns slow, 2.881 ns fast; hold 0.151 ns slow, 0.048 ns fast
+    after: 0 wiring faults, 0 antenna violations
+    cells added: 6, cells removed: 0, cells resized: 0, cells moved: 0
+    nets with other pins: 16, nets rerouted with pins unchanged: 0
+
+Sign-off configuration
+----------------------
+
+signoff/arborg_qpe_eco.toml (name arborg_qpe-eco) includes the locked limits
+of arborg_qpe unchanged. Its [frozen] table starts from the 1.0 final DEF and
+keeps ports, pins, pin order, outline, clock tree, placement and logic, with
+the two read data registers as the only exception to logic. Its goals bound
+cells_added at 6, cells_removed, cells_moved and cells_resized at 0 and
+nets_rerouted at 22. Equivalence compares the ECO netlist with the synthesised
+patched RTL (equiv) and the patched RTL (rtl).
+
+Tests
+-----
+
+The macro testbench reads CONFIG with engine_id at 0, 1, 2 and 3, set in the
+cycle before the address handshake and changed on every aclk edge until
+RREADY, and checks all 32 bits. The first read that the slave accepts after
+aresetn (at E3) is a CONFIG read with the strap at 3. The pair testbench
+checks that engine 0 reads 0 and engine 1 reads 1 on their own slaves, also
+in the first read after aresetn.
+
+With the testbench patch alone on the 1.0 RTL, sign-off's bench check failed
+on the new checks at both levels, in runs with the ECO's configurations
+pointed at a copy of the 1.0 RTL with the patched testbenches::
+
+    FAIL  bench        11 of 13 items passed, 34 s
+          fail run/test=workload: BENCH FAIL workload: CONFIG 00000051 gives engine 0, expected 3
+          fail run/test=reset_axi: BENCH FAIL strap 2: CONFIG 00000051 gives engine 0, expected 2
+    FAIL  bench        11 of 12 items passed, 45 s
+          fail run/test=registers: BENCH FAIL port 1: CONFIG 00000051 gives engine 0, expected 1
+
+On the patched RTL, sign-off's mutant check of arborg_qpe-eco caught 30 of 30
+of the full draw and 16 of 20 of the control draw, with survivors 94, 95, 104
+and 111, the same as release 1.0's. The pair caught 26 of 30 and 17 of 20,
+with survivors 13, 15, 22, 30, 97, 102 and 112. No mutant of either draw lies
+in the changed logic, so none survives there. Three hand-made faults in the
+changed logic, each in a copy of the patched qpe_regs, were caught by the
+bench check of the macro::
+
+    strap through a register, one aclk edge late
+      fail run/test=reset_axi: BENCH FAIL strap 1 at the handshake, strap 0 after it:
+        CONFIG 00000251 gives engine 2, expected 1
+    strap ORed into bits [9:8] of every register read
+      fail run/test=workload: BENCH FAIL workload.0: STATUS reads 00000301, status word 00000001
+      (and six other runs)
+    the two strap bits exchanged
+      fail run/test=reset_axi: BENCH FAIL strap 2: CONFIG 00000151 gives engine 1, expected 2
+
+Only reset_axi, which steps the strap through all four values, caught the
+exchanged bits.
+
+Equivalence
+-----------
+
+Sign-off's equiv and rtl checks pass on the ECO netlist. The machine's
+equivalence checker first ended undecided (exit 2) on the ECO's routed
+netlist against the patched RTL, after about ten minutes with "no relation
+between the registers was found". The same happened to release 1.0's routed
+netlist against the 1.0 RTL, so the cause lies in the routed netlist and not
+in the ECO; the placed netlist passes in 8 s. Runs on the 1.0 netlists
+narrowed it down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist against the 1.0 RTL
+     - Exit
+     - Time (s)
+   * - placed
+     - 0
+     - 8
+   * - routed
+     - 2
+     - 663
+   * - routed, without the clock tree's buffers, the hold delay cells or all
+       buffers (three runs)
+     - 2
+     - about 265 each
+   * - placed, with the routed netlist's cell sizes
+     - 0
+     - 14
+   * - placed, with three input exchanges of the routed netlist
+     - 2
+     - 112
+   * - routed, with those three exchanges put back
+     - 0
+     - 13
+
+Routed timing repair exchanged the inputs of three symmetric cells (_28751_
+nand4 A and C, _28788_ and4 A and C, _28812_ nand3 A and B), and with these
+exchanges the synthesis stages no longer guide the checker. The proof of the
+ECO netlist (make eco-equivalence, tools/README.rst) therefore finds the
+exchanges by tracing both netlists, writes a copy with them put back after
+checking that each cell's function is symmetric in the pair, proves the
+routed netlist equal to that copy register by register with nothing held,
+and proves the copy equal to the patched RTL with the usual job and release
+1.0's sized stage plus the ECO's logic as the hint. On the dev build both
+runs gave exit 0, the second after 79 s, and again in each release run::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
+      register by register, assuming boxes, compared at their pins alone: 7
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+      with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+
+A copy of the ECO netlist with engine_id[0] and engine_id[1] exchanged on the
+two AND-OR cells ended NOT-EQUIVALENT (exit 1) in the second run, and the
+swap finder refused a copy with the inputs of a nand2b exchanged.
+
+Results
+-------
+
+Both releases were built from clean checkouts with ``make signoff``, each in
+a new clone whose build/ was a link to an empty folder in the cache area,
+with an empty HOME and 4 layout threads. Sign-off's figures of the two
+macros, from the release run of 1.1 and the run of release 1.0 below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack, slow corner
+     - +0.614 ns
+     - +0.614 ns
+   * - hold slack, every corner
+     - +0.048 ns
+     - +0.048 ns
+   * - cells after synthesis
+     - 33,682
+     - 33,689 (patched RTL)
+   * - cell area
+     - 696,855 um2
+     - 696,929 um2
+   * - wire length
+     - 3,609,713 um
+     - 3,611,715 um
+   * - power on the workload
+     - 44.06 mW
+     - 44.07 mW
+   * - IR drop, VDD and VSS
+     - 0.066% and 0.076%
+     - 0.066% and 0.076%
+   * - clock insertion delay and skew (make clock-report)
+     - 2.264 and 0.335 ns
+     - 2.264 and 0.334 ns
+   * - Liberty against STA, worst at slow
+     - 13.7 ps
+     - 14.7 ps
+   * - checks passed
+     - 30
+     - 31 (frozen added)
+
+Release runs
+~~~~~~~~~~~~
+
+Release 1.1 is the commit tagged v1.1, and the figures above come from
+``make signoff`` on a clean checkout of it, with ``make signoff
+RELEASE=1.0`` on a second clean checkout of the same commit for the 1.0
+column. The step lists, verdicts and exit criteria of both runs follow in
+the next version of this record, which names the commit.
+
+An earlier run of the same sequence found the package's manifest reading its
+commit as dirty, with flow/__pycache__/ as the changed file: the free-site
+script imports the held-net module, and Python left its byte-code beside
+them. Byte-code folders are now ignored.
+
+What was not checked
+--------------------
+
+- A single equivalence run on the routed netlist as it stands ends
+  undecided; the proof goes through the copy with the three pin exchanges put
+  back. The hint for the second run encodes the ECO's logic in the names of
+  the 1.0 synthesis, and a synthesis of the patched RTL does not serve as
+  one.
+- Neither mutant draw places a mutant in the changed logic. The three
+  hand-made faults above stand in for it.
+- The stricter antenna deck for a partition's pins was not run on the 1.1
+  stream. The router's antenna check and sign-off's antenna check pass.
+- The two streams were not compared shape by shape; the abstracts, views,
+  netlists and constraints were (integration notes, Release 1.1 against
+  release 1.0).
+- arborg_pair-eco stays open on the two 'tool:' rows, which failed as in
+  1.0 when run again.
