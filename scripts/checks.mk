@@ -51,3 +51,14 @@ view-diff:
 	$(MAKE) --no-print-directory views RELEASE=1.0
 	$(MAKE) --no-print-directory views RELEASE=1.1
 	$(PYTHON) scripts/view_diff.py --before $(BUILD)/views --after $(ECO_BUILD)/views
+
+# Antenna ratios of the engine's stream with no credit for diodes or drivers, as a chip top sees the nets
+# that cross the macro's edge; seen to fail first on a stream with one unprotected long wire.
+ANTENNA_WORK := $(QPE_BUILD)/antenna_strict
+.PHONY: antenna-strict
+antenna-strict: $(if $(filter 1.0,$(RELEASE)),final,$(ECO_BUILD)/final.gds)
+	rm -rf $(ANTENNA_WORK) && mkdir -p $(ANTENNA_WORK)/long_wire
+	$(PYTHON_EXE) tests/antenna/long_wire.py $(ANTENNA_WORK)/long_wire/long_wire.gds
+	if $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_WORK)/long_wire/long_wire.gds --top antenna_long_wire \
+	  --work $(ANTENNA_WORK)/long_wire; then echo "antenna-strict: the long wire passed"; exit 1; fi
+	$(PYTHON) scripts/antenna_strict.py --gds $(QPE_BUILD)/final.gds --top $(DESIGN) --work $(ANTENNA_WORK) --threads 4
