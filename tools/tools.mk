@@ -84,9 +84,9 @@ endef
 
 # A routed netlist defeats the synthesis stages as hints where timing repair exchanged two inputs of a
 # cell. The proof then takes two runs: the routed netlist against a copy with those inputs put back,
-# register by register with nothing held, and that copy against the RTL with release 1.0's sized stage
-# plus the ECO's logic as the hint. $(1) folder, $(2) ECO netlist, $(3) netlist before repair, $(4) the
-# release 1.0 stages.
+# register by register with nothing held, and that copy against the RTL with release 1.0's synthesis
+# stages, each given the ECO's change, as the hint. $(1) folder, $(2) ECO netlist, $(3) netlist before
+# repair, $(4) the release 1.0 stages.
 define run_eco_equivalence
 	rm -rf $(1) && mkdir -p $(1)/netlists/in $(1)/rtl/in
 	$(PYTHON) tools/eqcheck/pin_swaps.py --lib $(SLOW_LIB) --before $(3) --after $(2) --output $(1)/prepared.v
