@@ -96,12 +96,13 @@ $(ECO_BUILD)/stamps/synth-$(ECO_SYNTH_KEY): $(ECO_SRC)/key-$(ECO_SOURCE_KEY)
 .PHONY: eco-equivalence eco-equivalence-proof
 
 ECO_EQUIVALENCE_NETLIST ?= $(ECO_BUILD)/final.v
+ECO_EQUIVALENCE_DIR ?= $(ECO_BUILD)/equivalence
 
 eco-equivalence: eco-layout eco-sources
 	$(MAKE) --no-print-directory eco-equivalence-proof DESIGN_JSON=designs/arborg_qpe_eco.json
 
 eco-equivalence-proof:
-	$(call run_eco_equivalence,$(ECO_BUILD)/equivalence,$(ECO_EQUIVALENCE_NETLIST),$(BUILD)/placed.v,$(BUILD)/synth/stages)
+	$(call run_eco_equivalence,$(ECO_EQUIVALENCE_DIR),$(ECO_EQUIVALENCE_NETLIST),$(BUILD)/placed.v,$(BUILD)/synth/stages)
 
 # The start must be the release 1.0 database: its final DEF as the release run of v1.0 wrote it.
 ECO_START_DEF_SHA256 := fe84dee7bb74afb846b70ad4b0aa483495aff4b8f55e2ca02885ce0f2344479c

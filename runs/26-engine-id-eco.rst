@@ -183,9 +183,18 @@ ECO netlist (make eco-equivalence, tools/README.rst) therefore finds the
 exchanges by tracing both netlists, writes a copy with them put back after
 checking that each cell's function is symmetric in the pair, proves the
 routed netlist equal to that copy register by register with nothing held,
-and proves the copy equal to the patched RTL with the usual job and release
-1.0's sized stage plus the ECO's logic as the hint. On the dev build both
-runs gave exit 0, the second after 79 s, and again in each release run::
+and proves the copy equal to the patched RTL with the usual job. Its hint is
+the ladder of the 1.0 synthesis stages with the change made in each stage:
+CONFIG's word in the read multiplexer of the eleven word-level stages, and
+the AND-OR logic at read data bits 8 and 9 in the fourteen later ones.
+
+A first hint, the 1.0 sized stage with the ECO's logic alone, passed in 79 s
+on an earlier build, but on the machine of the release runs the second run
+had not ended after 34 minutes, with 36 points of the FMA lane's product
+register open, and hints that mixed ladders passed once and not on a repeat
+(tools/README.rst lists the runs). With the whole changed ladder the second
+run passed in 19 s at 4 threads and 35 s at one thread, and make
+eco-equivalence on the dev build in 33 s for both runs::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
       register by register, assuming boxes, compared at their pins alone: 7
@@ -193,8 +202,9 @@ runs gave exit 0, the second after 79 s, and again in each release run::
       with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
 
 A copy of the ECO netlist with engine_id[0] and engine_id[1] exchanged on the
-two AND-OR cells ended NOT-EQUIVALENT (exit 1) in the second run, and the
-swap finder refused a copy with the inputs of a nand2b exchanged.
+two AND-OR cells ended NOT-EQUIVALENT (exit 1) in the second run with the
+changed ladder, and the swap finder refused a copy with the inputs of a
+nand2b exchanged.
 
 Results
 -------
