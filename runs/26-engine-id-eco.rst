@@ -275,8 +275,9 @@ What was not checked
   one.
 - Neither mutant draw places a mutant in the changed logic. The three
   hand-made faults above stand in for it.
-- The stricter antenna deck for a partition's pins was not run on the 1.1
-  stream. The router's antenna check and sign-off's antenna check pass.
+- The stricter antenna deck (make antenna-strict) is not part of make
+  signoff; it was run on the 1.1 stream of the release run's build after
+  that run (section Release runs).
 - The two streams were not compared shape by shape; the abstracts, views,
   netlists and constraints were (integration notes, Release 1.1 against
   release 1.0).

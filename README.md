@@ -110,6 +110,10 @@ Closed:
   shift through all eight chains, insertion delay and skew, IR feed points,
   four-state reset, idle power ratio, Liberty against STA, chain timing by the
   Liberty views and flat timing of the pair.
+- The kit's antenna deck with no credit for diodes or drivers (make
+  antenna-strict), as a chip top sees the nets that cross the macro's edge:
+  0 markers on the 1.1 stream, from the release run's build; it is seen to
+  fail on a stream with one unprotected 1 mm wire.
 
 Open:
 
@@ -166,7 +170,8 @@ that moves the main figures. Stage targets: `make synth`, `floorplan`,
 `eco-synth`, `views`, `handoff`, `pair-synth` and `pair-layout`; check
 targets: `check-floorplan`, `equivalence`, `eco-equivalence`, `clock-report`,
 `ir-sources`, `scan-sim`, `reset-check`, `power-ratio`, `check-views`,
-`view-diff`, `pair-timing`, `pair-chain-timing`, `edge-report` and
+`view-diff`, `pair-timing`, `pair-chain-timing`, `edge-report`,
+`antenna-strict` (about 20 minutes, not part of `make signoff`) and
 `exit-criteria`; `make cases` rewrites tests/cases from the model,
 `make readme-picture` draws the picture above and `make eco-picture` the
 picture of the ECO's nets in doc/figures. Build outputs go to build/, which should be
@@ -181,7 +186,7 @@ Required tools:
 - OpenROAD-flow-scripts with the ihp-sg13g2 platform ($FLOW_HOME), OpenROAD,
   Verilator and the IHP SG13G2 PDK ($PDK_ROOT);
 - gcc, GNU make, patch and Python 3 with NumPy, and a Python with the
-  klayout module in $PYTHON_EXE for `make edge-report`.
+  klayout module in $PYTHON_EXE for `make edge-report` and `make antenna-strict`.
 
 ## Repository
 
