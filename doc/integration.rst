@@ -294,7 +294,7 @@ floorplan, pins, straps, abutment and edge distances. ``make view-diff``
 compares the abstracts and Liberty views of the two releases. In the build of
 the release run of 1.1 it found the following. The netlists and constraints
 were compared with those of the 1.0 package from a run of ``make signoff
-RELEASE=1.0`` on the release 1.1 commit (run record Engine-ID ECO); the
+RELEASE=1.0`` on commit d515a19 (run record Engine-ID ECO); the
 streams were not compared shape by shape.
 
 .. list-table::

@@ -254,11 +254,67 @@ macros, from the release run of 1.1 and the run of release 1.0 below:
 Release runs
 ~~~~~~~~~~~~
 
-Release 1.1 is the commit tagged v1.1, and the figures above come from
-``make signoff`` on a clean checkout of it, with ``make signoff
-RELEASE=1.0`` on a second clean checkout of the same commit for the 1.0
-column. The step lists, verdicts and exit criteria of both runs follow in
-the next version of this record, which names the commit.
+Two clean checkouts of commit d515a19, each with build/ a link to an empty
+folder in the cache area, an empty HOME and 4 layout threads, ran ``make
+signoff`` (release 1.1) and ``make signoff RELEASE=1.0`` side by side. Both
+passed every step but two::
+
+    PASS layout (379 s)
+    PASS release-1.0-database (1 s)
+    PASS eco (160 s)
+    PASS eco-equivalence (33 s)
+    PASS views (27 s)
+    PASS signoff-arborg_qpe-eco (3131 s)
+    PASS handoff (162 s)
+    PASS floorplan-check (9 s)
+    PASS clock-report (8 s)
+    PASS ir-sources (2 s)
+    PASS scan-shift (5 s)
+    PASS reset-check (2 s)
+    FAIL power-ratio (916 s)
+    PASS liberty-against-sta (7 s)
+    PASS view-diff (19 s)
+    PASS pair-layout (18 s)
+    PASS signoff-arborg_pair-eco (909 s)
+    PASS pair-flat-timing (19 s)
+    PASS pair-chain-timing (2 s)
+    FAIL exit-criteria (3 s)
+    release 1.1: 18 passed, 2 failed
+    release 1.0, 14 passed, 2 failed: power-ratio (911 s) and exit-criteria
+
+The failing step is the project's own idle power ratio: its gate-level
+simulation of the workload passed five of its scenarios and was stopped by
+the script's 900 s limit, which it had met in about 300 s when it ran alone.
+Run again alone on each build after the two runs, it timed out once more,
+so the figure of 12.90% (1.0: 12.89%) in the README comes from the earlier
+build of the same layout and is not reproduced on this machine. The exit
+criteria then failed on the missing power report alone::
+
+    SIGNOFF PASS arborg_qpe-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN arborg_pair-eco (not signed off): 28 passed; open: parasitics, slack; not applicable: frozen, rebuilt, goals, faults
+    PASS  sign-off arborg_qpe-eco SIGNOFF PASS, 31 checks pass, 26 inputs unchanged
+    PASS  sign-off arborg_pair-eco SIGNOFF OPEN, 28 checks pass, open with 'tool:' rows: parasitics, slack, open otherwise: none
+    PASS  Liberty against STA    worst 14.7 ps at slow (slow 14.7, typ 13.5, fast 12.7 ps), limit 100 ps
+    PASS  pair chains by models  setup +2.429 ns, hold +0.692 ns over func, shift at slow, typ, fast; 120 chain nets each, 0 cells on them
+    PASS  pair flat timing       setup +0.614 ns, hold +0.048 ns, whole pair, over func slow, func fast, shift slow, shift fast
+    FAIL  idle power ratio       no report build/checks/power/power_ratio.txt
+    exit criteria: 5 of 6 met
+
+The release-1.0-database step printed::
+
+    release 1.0 final DEF build/arborg_qpe/final.def: sha256 fe84dee7bb74afb846b70ad4b0aa483495aff4b8f55e2ca02885ce0f2344479c, equal to release 1.0's
+
+Every sign-off figure in the table above was read from the two runs'
+reports: setup +0.614 ns and hold +0.048 ns in both, power 44.07 and 44.06
+mW, 33,689 and 33,682 cells after synthesis, 42,452 and 42,446 placed, IR
+drop 0.076% on VSS. The clock report read insertion delay 2.264 ns, skew 0.334 ns and aclk
+0.014 ns after clk; the pair's sign-off read hold -1.727 ns on its 'tool:'
+slack row and 0.085% IR drop. Both equivalence runs of the ECO passed (33 s
+for the step). The package's manifest names release 1.1 and commit
+d515a19 without local changes. make antenna-strict on the 1.1 build found
+0 markers in 31 rules after the long-wire stream had failed with 12.
+
+Since the run did not pass as a whole, release 1.1 is not tagged.
 
 An earlier run of the same sequence found the package's manifest reading its
 commit as dirty, with flow/__pycache__/ as the changed file: the free-site

@@ -16,20 +16,22 @@ off the north, east and south edges, clock nets drawn over the cells. Drawn by
 make readme-picture. Full-size pictures of both levels are in doc/figures/,
 with release 1.1's ECO nets in arborg_qpe_eco_nets.png (make eco-picture).*
 
-**Release 1.1** is the commit tagged v1.1. It is release 1.0 with one
-change: CONFIG[9:8] reads the engine_id strap, so that firmware can see a
-wrong strap or two slaves swapped in the fabric. The change is a functional
-ECO on the 1.0 layout (run record Engine-ID ECO). The 1.0 RTL, testbenches and
-the scripts that build the 1.0 database are unchanged, so make rebuilds it bit
-for bit; the RTL and testbench changes are patches in eco/ that make applies
-to a copy, and the layout change adds six cells in free
-sites and routes the 22 nets that join them, with no 1.0 cell, wire or clock
-net moved. A `make signoff` from a clean checkout of it rebuilds the 1.0
-database, shows its final DEF equal to release 1.0's, makes the ECO and proves
-it equal to the patched RTL, and gives SIGNOFF PASS for arborg_qpe-eco (the
-macro of release 1.1) and SIGNOFF OPEN for the abutted pair arborg_pair-eco,
-whose only open rows are the two 'tool:' rows of signoff/pending. The
-project's own checks and all six exit criteria pass on the same build.
+**Release 1.1** is built by `make signoff` but not yet released: its run on
+a clean checkout of commit d515a19 passed 18 of 20 steps, with SIGNOFF PASS
+for arborg_qpe-eco and SIGNOFF OPEN for arborg_pair-eco on the two 'tool:'
+rows alone, but the project's idle power check timed out in its gate-level
+simulation, so the exit criteria met 5 of 6 and v1.1 is not tagged (run
+record Engine-ID ECO). It is release 1.0 with one change: CONFIG[9:8] reads
+the engine_id strap, so that firmware can see a wrong strap or two slaves
+swapped in the fabric. The change is a functional ECO on the 1.0 layout. The
+1.0 RTL, testbenches and the scripts that build the 1.0 database are
+unchanged, so make rebuilds it bit for bit; the RTL and testbench changes
+are patches in eco/ that make applies to a copy, and the layout change adds
+six cells in free sites and routes the 22 nets that join them, with no 1.0
+cell, wire or clock net moved. `make signoff` rebuilds the 1.0 database,
+shows its final DEF equal to release 1.0's, makes the ECO and proves it
+equal to the patched RTL, and signs off the ECO's layout (arborg_qpe-eco)
+and the abutted pair (arborg_pair-eco).
 
 **Release 1.0** is commit 817f5d1, tagged v1.0, and `make signoff RELEASE=1.0`
 rebuilds and signs off it alone, with every figure of its release run
@@ -43,9 +45,10 @@ case, and the one-hot phase copy now has an initial value (commits a23b225 and
 
 ## Targets and measured results
 
-Figures come from the release run of 1.1 (run record Engine-ID ECO), a
-`make signoff` on a clean checkout of the commit tagged v1.1, unless a row
-says otherwise. Where a figure of release 1.0 differs, it follows in
+Figures come from the run of 1.1 on a clean checkout of commit d515a19
+(run record Engine-ID ECO), unless a row says otherwise; the idle power
+ratio comes from an earlier build of the same layout, since that check
+timed out in this run. Where a figure of release 1.0 differs, it follows in
 brackets from the release run of 1.0 (run record Release). The run records
 are in runs/.
 
@@ -61,7 +64,7 @@ are in runs/.
 | Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.264 ns (make clock-report) | met |
 | Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.334 ns (1.0: 0.335 ns) | met |
 | Mean arrival of aclk against clk | within 0.15 ns | aclk 0.014 ns later (1.0: 0.013 ns) | met |
-| Idle standard-cell power | at most 15% of full load | 12.90% (4.181 against 32.422 mW, make power-ratio; 1.0: 12.89%) | met |
+| Idle standard-cell power | at most 15% of full load | 12.90% (4.181 against 32.422 mW, make power-ratio on an earlier build of the same layout; 1.0: 12.89%); timed out in the run of d515a19 | met on the earlier build, not reproduced |
 | Static IR drop, macro share | 2% | 0.066% VDD, 0.076% VSS, fed at the chip's strap crossings | met |
 | Static IR drop, pair share | 1% | 0.085% VDD, 0.082% VSS, fed over the pair's TopMetal2 pins | met |
 | DRC and LVS | clean | clean at both levels, the abutted seam included (memories as the kit's black boxes) | met |
@@ -138,6 +141,10 @@ Open:
 - The equivalence tool proves the routed netlist only by way of a copy in which three
   input pin swaps of the routed timing repair are put back (tools/README.rst);
   run directly on the routed netlist, of either release, it ends undecided.
+- Release 1.1 is not tagged: in its clean-checkout run the idle power
+  check's workload simulation passed five scenarios and was stopped by the
+  script's 900 s limit, in both releases and again when run alone, where it
+  had taken about 300 s before; the exit criteria then met 5 of 6.
 - The core reset's recovery paths from u_core_reset.stage2 run through a long
   chain of repair buffers, and their slack moves most between layouts.
 - The north and south edges are not abutted in any checked layout. The
