@@ -285,7 +285,8 @@ passed every step but two::
 The failing step is the project's own idle power ratio: its gate-level
 simulation of the workload passed five of its scenarios and was stopped by
 the script's 900 s limit, which it had met in about 300 s when it ran alone.
-Run again alone on each build after the two runs, it timed out once more,
+Repeated after the two runs on both builds, side by side with nothing else
+running, it timed out once more,
 so the figure of 12.90% (1.0: 12.89%) in the README comes from the earlier
 build of the same layout and is not reproduced on this machine. The exit
 criteria then failed on the missing power report alone::

@@ -143,8 +143,9 @@ Open:
   run directly on the routed netlist, of either release, it ends undecided.
 - Release 1.1 is not tagged: in its clean-checkout run the idle power
   check's workload simulation passed five scenarios and was stopped by the
-  script's 900 s limit, in both releases and again when run alone, where it
-  had taken about 300 s before; the exit criteria then met 5 of 6.
+  script's 900 s limit, in both releases and again when the check alone was
+  repeated on both builds side by side, where it had taken about 300 s
+  before; the exit criteria then met 5 of 6.
 - The core reset's recovery paths from u_core_reset.stage2 run through a long
   chain of repair buffers, and their slack moves most between layouts.
 - The north and south edges are not abutted in any checked layout. The
