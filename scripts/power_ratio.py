@@ -36,7 +36,9 @@ def parse_arguments():
     parser.add_argument("--rc", default=f"{platform}/setRC.tcl", help="layer resistance and capacitance for estimates")
     parser.add_argument("--idle-activity", help="SAIF of the idle window, in place of simulating it")
     parser.add_argument("--workload-activity", help="SAIF of the workload window, in place of simulating it")
-    parser.add_argument("--timeout-s", type=int, default=900, help="limit of each simulation")
+    # The workload run with activity took 443 s alone at 4 threads and 663 s at 1 thread (runs/26); two
+    # such checks side by side went past 900 s. The limit only stops a run that hangs.
+    parser.add_argument("--timeout-s", type=int, default=1800, help="limit of each simulation")
     arguments = parser.parse_args()
     if arguments.lef is None:
         arguments.lef = [f"{platform}/lef/sg13g2_tech.lef", f"{platform}/lef/sg13g2_stdcell.lef",
