@@ -145,7 +145,7 @@ The dual function value d is summed by stage. For k = 0 to N-1::
     part(k) = e
 
 and then d = -0, and d = fma(part(k), 1, d) for k = 0 to N-1. The gradient
-norm gmax is the largest |grad(k, i)|, +0 when N = 1, and the NaN 0x7FC00000
+norm gmax is the largest magnitude of grad(k, i), +0 when N = 1, and the NaN 0x7FC00000
 if any gradient entry is a NaN.
 
 Newton iteration
