@@ -36,8 +36,8 @@ def parse_arguments():
     parser.add_argument("--rc", default=f"{platform}/setRC.tcl", help="layer resistance and capacitance for estimates")
     parser.add_argument("--idle-activity", help="SAIF of the idle window, in place of simulating it")
     parser.add_argument("--workload-activity", help="SAIF of the workload window, in place of simulating it")
-    # The workload run with activity took 443 s alone at 4 threads and 663 s at 1 thread (runs/26); two
-    # such checks side by side went past 900 s. The limit only stops a run that hangs.
+    # The workload run with activity took 443 s alone at 4 threads and 663 s at 1 thread (run record
+    # Engine-ID ECO); two such checks side by side went past 900 s. The limit only stops a run that hangs.
     parser.add_argument("--timeout-s", type=int, default=1800, help="limit of each simulation")
     arguments = parser.parse_args()
     if arguments.lef is None:
