@@ -292,7 +292,8 @@ Release 1.1 is the 1.0 layout with six added cells and the 22 nets that join
 them routed again, so a chip top built on the 1.0 package keeps its
 floorplan, pins, straps, abutment and edge distances. ``make view-diff``
 compares the abstracts and Liberty views of the two releases. In the build of
-the run of 1.1 on d515a19 it found the following. The netlists and constraints
+the release run of 1.1 (commit 48d2d97) it found the following, as in the
+earlier run on d515a19. The netlists and constraints
 were compared with those of the 1.0 package from a run of ``make signoff
 RELEASE=1.0`` on commit d515a19 (run record Engine-ID ECO); the
 streams were not compared shape by shape.

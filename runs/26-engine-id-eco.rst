@@ -315,7 +315,84 @@ for the step). The package's manifest names release 1.1 and commit
 d515a19 without local changes. make antenna-strict on the 1.1 build found
 0 markers in 31 rules after the long-wire stream had failed with 12.
 
-Since the run did not pass as a whole, release 1.1 is not tagged.
+Since the run did not pass as a whole, release 1.1 was not tagged on d515a19.
+
+Release run of 1.1
+~~~~~~~~~~~~~~~~~~
+
+The workload simulation of the power check was timed alone on the d515a19
+build of the 1.1 layout, with the same arguments as the script: 46 s
+without activity and 443 s with it at 4 threads, alone, then 421 s at 8
+threads and 663 s at 1 thread, those two side by side. The three
+activity files were byte for byte the same. The check had simply been given
+too little time for two such runs side by side, each at 4 threads, with
+the rest of both sign-offs; its limit on each simulation is now 1800 s
+(commit 48d2d97), which stops a hung run and nothing else. The check's
+method, window and figures are unchanged.
+
+A clean checkout of commit 48d2d97, with build/ a link to an empty folder in
+the cache area, an empty HOME and 4 layout threads, ran ``make signoff``
+alone on the machine. It passed every step, in 71 min 42 s of wall time and
+6.6 GB of peak memory::
+
+    PASS layout (343 s)
+    PASS release-1.0-database (1 s)
+    PASS eco (120 s)
+    PASS eco-equivalence (18 s)
+    PASS views (11 s)
+    PASS signoff-arborg_qpe-eco (2353 s)
+    PASS handoff (96 s)
+    PASS floorplan-check (5 s)
+    PASS clock-report (5 s)
+    PASS ir-sources (1 s)
+    PASS scan-shift (3 s)
+    PASS reset-check (1 s)
+    PASS power-ratio (444 s)
+    PASS liberty-against-sta (4 s)
+    PASS view-diff (16 s)
+    PASS pair-layout (16 s)
+    PASS signoff-arborg_pair-eco (843 s)
+    PASS pair-flat-timing (18 s)
+    PASS pair-chain-timing (1 s)
+    PASS exit-criteria (3 s)
+    20 passed, 0 failed
+
+The verdicts and the exit criteria::
+
+    SIGNOFF PASS arborg_qpe-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF OPEN arborg_pair-eco (not signed off): 27 passed; open: parasitics, slack; not applicable: lock, frozen, rebuilt, goals, faults
+    PASS  sign-off arborg_qpe-eco SIGNOFF PASS, 30 checks pass, 26 inputs unchanged
+    PASS  sign-off arborg_pair-eco SIGNOFF OPEN, 27 checks pass, open with 'tool:' rows: parasitics, slack, open otherwise: none
+    PASS  Liberty against STA    worst 14.7 ps at slow (slow 14.7, typ 13.5, fast 12.7 ps), limit 100 ps
+    PASS  pair chains by models  setup +2.429 ns, hold +0.692 ns over func, shift at slow, typ, fast; 120 chain nets each, 0 cells on them
+    PASS  pair flat timing       setup +0.614 ns, hold +0.048 ns, whole pair, over func slow, func fast, shift slow, shift fast
+    PASS  idle power ratio       12.90% (4.181 against 32.422 mW, build/arborg_qpe_eco/final.v), limit 15%
+    exit criteria: 6 of 6 met
+
+The lock check compares the locked limits with a reference copy beside the
+checkout; this clean checkout had none, so the check read not applicable,
+and the counts are one lower than in the d515a19 runs, whose checkouts had
+one. Run alone in the development tree, ``signoff run --only lock`` passed
+on both configurations.
+
+The power check's simulations took 3 s (idle), 4 s (idle window) and 427 s
+(workload), and its report reads 12.90%: idle 4.181 mW, full load 32.422
+mW, activity on 151,202 of 151,202 pins. The release-1.0-database step
+printed the same DEF checksum as above (fe84dee7...2344479c), and the ECO's
+final DEF is byte for byte the one of the d515a19 runs (sha256
+5f9a62a3...1ced052). The sign-off figures equal those of the d515a19 run:
+setup +0.614 ns, hold +0.048 ns, power 44.065 mW, 33,689 cells after
+synthesis, 28,116 timed endpoints. The clock report read insertion delay
+2.264 ns, skew 0.334 ns and aclk 0.014 ns after clk. The second equivalence
+run ended EQUIVALENT (exit 0). The mutant survivors are the eleven of the
+d515a19 run. The pair's 'tool:' rows, tried again with signoff 1.6d, read
+as before: 120 chain nets without parasitics, and hold -1.727 ns at slow.
+The package's manifest names release 1.1 and commit 48d2d97 without local
+changes. Release 1.1 is tagged v1.1 on commit 48d2d97.
+
+After the run, ``make antenna-strict`` in the same checkout and build failed
+the long-wire stream with 12 markers, as it should, and then found 0 markers
+in 31 rules on the 1.1 stream (16 min 51 s for both).
 
 An earlier run of the same sequence found the package's manifest reading its
 commit as dirty, with flow/__pycache__/ as the changed file: the free-site
@@ -333,8 +410,8 @@ What was not checked
 - Neither mutant draw places a mutant in the changed logic. The three
   hand-made faults above stand in for it.
 - The stricter antenna deck (make antenna-strict) is not part of make
-  signoff; it was run on the 1.1 stream of the release run's build after
-  that run (section Release runs).
+  signoff; it was run on the 1.1 stream of each release run's build after
+  that run (sections Release runs and Release run of 1.1).
 - The two streams were not compared shape by shape; the abstracts, views,
   netlists and constraints were (integration notes, Release 1.1 against
   release 1.0).

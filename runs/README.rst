@@ -245,7 +245,7 @@ timer unless a record says otherwise.
      - 0 at both levels
      - 696,855
    * - 26-engine-id-eco
-     - d515a19, clean checkout (power check timed out; not tagged)
+     - d515a19, clean checkout (power check timed out; not tagged), then 48d2d97 (v1.1), clean checkout
      - make signoff: the 1.0 database and the ECO on it; SIGNOFF PASS of arborg_qpe-eco, SIGNOFF OPEN of
        arborg_pair-eco on its two 'tool:' rows
      - +0.614 (sign-off)
@@ -309,7 +309,7 @@ far the clock trees moved between layouts.
      - 2.264
      - 0.335
      - +0.013
-   * - 26-engine-id-eco (d515a19)
+   * - 26-engine-id-eco (d515a19 and 48d2d97)
      - 2.264
      - 0.334
      - +0.014

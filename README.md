@@ -16,12 +16,11 @@ off the north, east and south edges, clock nets drawn over the cells. Drawn by
 make readme-picture. Full-size pictures of both levels are in doc/figures/,
 with release 1.1's ECO nets in arborg_qpe_eco_nets.png (make eco-picture).*
 
-**Release 1.1** is built by `make signoff` but not yet released: its run on
-a clean checkout of commit d515a19 passed 18 of 20 steps, with SIGNOFF PASS
-for arborg_qpe-eco and SIGNOFF OPEN for arborg_pair-eco on the two 'tool:'
-rows alone, but the project's idle power check timed out in its gate-level
-simulation, so the exit criteria met 5 of 6 and v1.1 is not tagged (run
-record Engine-ID ECO). It is release 1.0 with one change: CONFIG[9:8] reads
+**Release 1.1** is commit 48d2d97, tagged v1.1. Its `make signoff` on a
+clean checkout of that commit passed all 20 steps in 71 min 42 s, with
+SIGNOFF PASS for arborg_qpe-eco, SIGNOFF OPEN for arborg_pair-eco on the two
+'tool:' rows alone, and 6 of 6 exit criteria (run record Engine-ID ECO,
+section Release run of 1.1). It is release 1.0 with one change: CONFIG[9:8] reads
 the engine_id strap, so that firmware can see a wrong strap or two slaves
 swapped in the fabric. The change is a functional ECO on the 1.0 layout. The
 1.0 RTL, testbenches and the scripts that build the 1.0 database are
@@ -45,10 +44,8 @@ case, and the one-hot phase copy now has an initial value (commits a23b225 and
 
 ## Targets and measured results
 
-Figures come from the run of 1.1 on a clean checkout of commit d515a19
-(run record Engine-ID ECO), unless a row says otherwise; the idle power
-ratio comes from an earlier build of the same layout, since that check
-timed out in this run. Where a figure of release 1.0 differs, it follows in
+Figures come from the release run of 1.1 on a clean checkout of commit
+48d2d97 (run record Engine-ID ECO), unless a row says otherwise. Where a figure of release 1.0 differs, it follows in
 brackets from the release run of 1.0 (run record Release). The run records
 are in runs/.
 
@@ -64,14 +61,14 @@ are in runs/.
 | Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.264 ns (make clock-report) | met |
 | Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.334 ns (1.0: 0.335 ns) | met |
 | Mean arrival of aclk against clk | within 0.15 ns | aclk 0.014 ns later (1.0: 0.013 ns) | met |
-| Idle standard-cell power | at most 15% of full load | 12.90% (4.181 against 32.422 mW, make power-ratio on an earlier build of the same layout; 1.0: 12.89%); timed out in the run of d515a19 | met on the earlier build, not reproduced |
+| Idle standard-cell power | at most 15% of full load | 12.90% (4.181 against 32.422 mW, make power-ratio; 1.0: 12.89%) | met |
 | Static IR drop, macro share | 2% | 0.066% VDD, 0.076% VSS, fed at the chip's strap crossings | met |
 | Static IR drop, pair share | 1% | 0.085% VDD, 0.082% VSS, fed over the pair's TopMetal2 pins | met |
 | DRC and LVS | clean | clean at both levels, the abutted seam included (memories as the kit's black boxes) | met |
 | Liberty port timing against the macro's STA | within 100 ps | worst 14.7 ps at slow, 13.5 typical, 12.7 fast (1.0: 13.7, 12.4, 10.4) | met (make check-views) |
 | Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +2.429 ns, hold +0.692 ns, 0 cells (1.0: +2.431 ns setup); flat pair timing: setup +0.614 ns, hold +0.048 ns | met (make pair-chain-timing, make pair-timing) |
 | ECO changes against release 1.0 | as few as the change needs | 6 cells added, 0 removed, moved or resized, 22 nets routed, clock tree, pins and outline unchanged | met (sign-off's frozen and goals checks) |
-| Sign-off | SIGNOFF PASS at both levels | arborg_qpe-eco: SIGNOFF PASS, 31 checks; arborg_pair-eco: SIGNOFF OPEN, 28 checks pass, 2 'tool:' rows (1.0: arborg_qpe 30 checks, without the frozen check) | met for the macro, open for the pair (two 'tool:' rows) |
+| Sign-off | SIGNOFF PASS at both levels | arborg_qpe-eco: SIGNOFF PASS, 30 checks; arborg_pair-eco: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows; the lock check reads not applicable in a clean checkout with no reference copy of the limits beside it, and passes at both levels where there is one (1.0: arborg_qpe 30 checks with the lock check, without the frozen check) | met for the macro, open for the pair (two 'tool:' rows) |
 
 ## What is closed and what is open
 
@@ -115,7 +112,7 @@ Closed:
   Liberty views and flat timing of the pair.
 - The kit's antenna deck with no credit for diodes or drivers (make
   antenna-strict), as a chip top sees the nets that cross the macro's edge:
-  0 markers on the 1.1 stream, from the release run's build; it is seen to
+  0 markers on the 1.1 stream of the release run's build; it is seen to
   fail on a stream with one unprotected 1 mm wire.
 
 Open:
@@ -127,8 +124,8 @@ Open:
   the 120 chain nets, which join abutted pins with no wire, as unextracted.
   Both rows begin with 'tool:' in signoff/pending, and the flat timing of the
   pair and the chain timing by the Liberty views stand in. Both checks were
-  run again for release 1.1 with the same version of the command and failed
-  in the same way (hold -1.727 ns at slow).
+  run again in the release run of 1.1, with the same version of the command
+  (signoff 1.6d), and failed in the same way (hold -1.727 ns at slow).
 - Eleven mutants survive in the release run of 1.1: pair 13, 15, 22 and 30
   of the full draw, pair 97, 102 and 112 and macro 94, 95, 104 and 111 of the
   control draw (1.0: pair 94 in place of 97). Pair 13, 15, 22 and 30 and
@@ -141,11 +138,11 @@ Open:
 - The equivalence tool proves the routed netlist only by way of a copy in which three
   input pin swaps of the routed timing repair are put back (tools/README.rst);
   run directly on the routed netlist, of either release, it ends undecided.
-- Release 1.1 is not tagged: in its clean-checkout run the idle power
-  check's workload simulation passed five scenarios and was stopped by the
-  script's 900 s limit, in both releases and again when the check alone was
-  repeated on both builds side by side, where it had taken about 300 s
-  before; the exit criteria then met 5 of 6.
+- The 1.0 and 1.1 streams were not compared shape by shape; their
+  abstracts, views, netlists and constraints were (integration notes).
+- Comment findings in the flow scripts that build the 1.0 database
+  (flow/eco.tcl, flow/eco.mk, flow/tapcell.tcl, flow/floorplan.tcl) are not
+  applied, so that those scripts stay as the released database was built.
 - The core reset's recovery paths from u_core_reset.stage2 run through a long
   chain of repair buffers, and their slack moves most between layouts.
 - The north and south edges are not abutted in any checked layout. The
