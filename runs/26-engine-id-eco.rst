@@ -390,7 +390,26 @@ as before: 120 chain nets without parasitics, and hold -1.727 ns at slow.
 The package's manifest names release 1.1 and commit 48d2d97 without local
 changes. Release 1.1 is tagged v1.1 on commit 48d2d97.
 
-After the run, ``make antenna-strict`` in the same checkout and build failed
+Then a second clean checkout of commit 48d2d97, with an empty cache folder,
+ran ``make signoff RELEASE=1.0``, beside the antenna run below and CI. It
+passed 16 of 16 steps in 59 min 21 s, with every figure of the release 1.0
+run::
+
+    PASS  sign-off arborg_qpe    SIGNOFF PASS, 29 checks pass, 25 inputs unchanged
+    PASS  sign-off arborg_pair   SIGNOFF OPEN, 27 checks pass, open with 'tool:' rows: parasitics, slack, open otherwise: none
+    PASS  Liberty against STA    worst 13.7 ps at slow (slow 13.7, typ 12.4, fast 10.4 ps), limit 100 ps
+    PASS  pair chains by models  setup +2.431 ns, hold +0.692 ns over func, shift at slow, typ, fast; 120 chain nets each, 0 cells on them
+    PASS  pair flat timing       setup +0.614 ns, hold +0.048 ns, whole pair, over func slow, func fast, shift slow, shift fast
+    PASS  idle power ratio       12.89% (4.180 against 32.420 mW, build/arborg_qpe/final.v), limit 15%
+    exit criteria: 6 of 6 met
+
+Its final DEF has the checksum of release 1.0 (fe84dee7...2344479c), its
+sign-off read setup +0.614 ns, hold +0.048 ns, 44.063 mW and 33,682 cells,
+its clock report 2.264 ns insertion, 0.335 ns skew and aclk 0.013 ns after
+clk, and its workload simulation took 393 s. The lock check read not
+applicable, as in the run of 1.1.
+
+After the 1.1 run, ``make antenna-strict`` in the same checkout and build failed
 the long-wire stream with 12 markers, as it should, and then found 0 markers
 in 31 rules on the 1.1 stream (16 min 51 s for both).
 

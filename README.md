@@ -33,8 +33,9 @@ equal to the patched RTL, and signs off the ECO's layout (arborg_qpe-eco)
 and the abutted pair (arborg_pair-eco).
 
 **Release 1.0** is commit 817f5d1, tagged v1.0, and `make signoff RELEASE=1.0`
-rebuilds and signs off it alone, with every figure of its release run
-(run records Release and Engine-ID ECO). Its CONFIG[9:8] reads 0.
+rebuilds and signs off it alone: on a clean checkout of 48d2d97 it passed 16
+of 16 steps in 59 min 21 s, with every figure of its release run (run
+records Release and Engine-ID ECO). Its CONFIG[9:8] reads 0.
 
 The RTL was frozen at commit 3d08e71. It has changed once since, for a failing
 sign-off check: the pair's gate-level simulation, which runs the engines as
@@ -68,7 +69,7 @@ are in runs/.
 | Liberty port timing against the macro's STA | within 100 ps | worst 14.7 ps at slow, 13.5 typical, 12.7 fast (1.0: 13.7, 12.4, 10.4) | met (make check-views) |
 | Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +2.429 ns, hold +0.692 ns, 0 cells (1.0: +2.431 ns setup); flat pair timing: setup +0.614 ns, hold +0.048 ns | met (make pair-chain-timing, make pair-timing) |
 | ECO changes against release 1.0 | as few as the change needs | 6 cells added, 0 removed, moved or resized, 22 nets routed, clock tree, pins and outline unchanged | met (sign-off's frozen and goals checks) |
-| Sign-off | SIGNOFF PASS at both levels | arborg_qpe-eco: SIGNOFF PASS, 30 checks; arborg_pair-eco: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows; the lock check reads not applicable in a clean checkout with no reference copy of the limits beside it, and passes at both levels where there is one (1.0: arborg_qpe 30 checks with the lock check, without the frozen check) | met for the macro, open for the pair (two 'tool:' rows) |
+| Sign-off | SIGNOFF PASS at both levels | arborg_qpe-eco: SIGNOFF PASS, 30 checks; arborg_pair-eco: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows; the lock check reads not applicable in a clean checkout with no reference copy of the limits beside it, and passes at both levels where there is one (1.0: arborg_qpe 29 checks in the same clean checkout, without the frozen check) | met for the macro, open for the pair (two 'tool:' rows) |
 
 ## What is closed and what is open
 
