@@ -33,7 +33,9 @@ define run_synth_units
 endef
 
 # layout
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+# The flow's configuration: flow/config.mk for the 140 MHz macro, the grade's own for the 160 MHz grade.
+FLOW_CONFIG ?= flow/config.mk
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(BUILD)/orfs) OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) \
   NUM_CORES=$(NUM_CORES) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
