@@ -1,4 +1,39 @@
 DESIGN ?= arborg_qpe
+
+# grade
+# GRADE=160 selects the 160 MHz grade of the engine: the release 1.1 function (the patched RTL), laid out
+# afresh in the outline and pins of the 140 MHz macro against constraints written from the 140 MHz ones
+# with the grade's periods (scripts/grade_sdc.py).
+GRADE ?= 140
+GRADE_CLK_NS := 6.25
+GRADE_ACLK_NS := 12.5
+SOURCE_CLK_NS := 7.142
+SOURCE_ACLK_NS := 14.284
+GRADE_SDC_DIR := build/constraints
+GRADE_SDC := $(GRADE_SDC_DIR)/arborg_qpe_160.func.sdc
+GRADE_PAIR_SDC := $(GRADE_SDC_DIR)/arborg_pair_160.func.sdc
+GRADE_BUILD := build/arborg_qpe_160
+# the flow's configuration and the scripts of the grade's own, which key its stages besides the shared ones
+FLOW_CONFIG := flow/config.mk
+GRADE_FLOW_FILES :=
+GRADE_PLACE_FILES :=
+GRADE_ECO_FILES :=
+GRADE_ROUTE_FILES :=
+ifeq ($(GRADE),160)
+# The grade's layout runs at 8 threads whatever NUM_CORES says, since the placer's and router's results
+# depend on the count; its runs repeat exactly at that count.
+override NUM_CORES := 8
+DESIGN_JSON ?= designs/arborg_qpe_160.json
+BUILD ?= $(GRADE_BUILD)
+FLOW_CONFIG := flow/config_160.mk
+GRADE_FLOW_FILES := flow/config_160.mk flow/outline_160.tcl
+GRADE_PLACE_FILES := flow/reset_tree.tcl
+GRADE_ECO_FILES := flow/eco_160.mk tools/hooks/eco_repair.tcl
+GRADE_ROUTE_FILES := flow/route_160.mk
+else ifneq ($(GRADE),140)
+$(error GRADE is 140 or 160)
+endif
+
 DESIGN_JSON ?= designs/$(DESIGN).json
 BUILD ?= build/$(DESIGN)
 NUM_CORES ?= 4
@@ -9,7 +44,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL file list in $(DESIGN_JSON))
 endif
-SDC := constraints/$(DESIGN).func.sdc
+SDC := $(if $(filter 160,$(GRADE)),$(GRADE_SDC),constraints/$(DESIGN).func.sdc)
 # inputs that the specification calls asynchronous, bounded by set_max_delay in the constraints
 ASYNC_INPUTS := rst_n aresetn
 ORFS_RESULTS = $(abspath $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base)
@@ -18,10 +53,31 @@ STAMPS := $(BUILD)/stamps
 
 # release
 # Release 1.1 is the release 1.0 database with the engine-ID ECO (eco/). Both stay buildable: RELEASE=1.0
-# takes the views, the sign-off, the hand-off package and the pair from the 1.0 database alone.
-RELEASE ?= 1.1
+# takes the views, the sign-off, the hand-off package and the pair from the 1.0 database alone. Release 1.2
+# adds the 160 MHz grade (GRADE=160); its 140 MHz macro is release 1.1's.
+RELEASE ?= 1.2
 ECO_BUILD := build/arborg_qpe_eco
-ifeq ($(RELEASE),1.0)
+QPE_FUNC_SDC := constraints/arborg_qpe.func.sdc
+PAIR_FUNC_SDC := constraints/arborg_pair.func.sdc
+ifeq ($(GRADE),160)
+ifneq ($(RELEASE),1.2)
+$(error the 160 MHz grade belongs to release 1.2)
+endif
+PACKAGE_RELEASE := 1.2
+QPE_BUILD := $(GRADE_BUILD)
+QPE_CONFIG := signoff/arborg_qpe_160.toml
+QPE_NAME := arborg_qpe_160
+QPE_SIGNOFF := build/signoff/$(QPE_NAME)
+QPE_FUNC_SDC := $(GRADE_SDC)
+HANDOFF := build/handoff/arborg_qpe_160
+PAIR_BUILD := build/arborg_pair_160
+PAIR_DESIGN_JSON := designs/arborg_pair_160.json
+PAIR_CONFIG := signoff/arborg_pair_160.toml
+PAIR_NAME := arborg_pair_160
+PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
+PAIR_FUNC_SDC := $(GRADE_PAIR_SDC)
+else ifeq ($(RELEASE),1.0)
+PACKAGE_RELEASE := 1.0
 QPE_BUILD := $(BUILD)
 QPE_CONFIG := signoff/arborg_qpe.toml
 QPE_NAME := arborg_qpe
@@ -32,7 +88,8 @@ PAIR_DESIGN_JSON := designs/arborg_pair.json
 PAIR_CONFIG := signoff/arborg_pair.toml
 PAIR_NAME := arborg_pair
 PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
-else ifeq ($(RELEASE),1.1)
+else ifneq ($(filter 1.1 1.2,$(RELEASE)),)
+PACKAGE_RELEASE := 1.1
 QPE_BUILD := $(ECO_BUILD)
 QPE_CONFIG := signoff/arborg_qpe_eco.toml
 QPE_NAME := arborg_qpe-eco
@@ -44,28 +101,37 @@ PAIR_CONFIG := signoff/arborg_pair_eco.toml
 PAIR_NAME := arborg_pair-eco
 PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 
 include tools/tools.mk
 include model/model.mk
 include flow/eco.mk
+include $(filter %.mk,$(GRADE_ECO_FILES))
 
 # Each stage is keyed on the content of its inputs and on the key of the stage before it, so that a
 # changed file reruns its own stage and those after it, whatever the file dates say.
 key = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
+include grade/grade.mk
+# The grade's sources and constraints are written into build/ by make, so its synthesis is keyed on what
+# they are written from.
+ifeq ($(GRADE),160)
+SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES) $(GRADE_CLK_NS) $(GRADE_ACLK_NS),$(GRADE_PATCHES) $(GRADE_SOURCE_FILES) \
+  constraints/arborg_qpe.func.sdc scripts/grade_sdc.py $(SYNTH_INPUTS))
+else
 SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES),$(RTL_FILES) $(SDC) $(SYNTH_INPUTS))
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/config.mk flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl \
+endif
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/config.mk $(GRADE_FLOW_FILES) flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/tapcell.tcl flow/scan_replace.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl flow/pdn_check.tcl)
-PLACE_KEY := $(call key,$(PDN_KEY),flow/place.mk flow/scan_stitch.tcl)
+PLACE_KEY := $(call key,$(PDN_KEY),flow/place.mk flow/scan_stitch.tcl $(GRADE_PLACE_FILES))
 PLACE_CHECK_KEY := $(call key,$(PLACE_KEY),flow/place_check.tcl flow/image.tcl)
 CTS_KEY := $(call key,$(PLACE_CHECK_KEY),flow/cts.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/layer_rc.tcl \
   flow/stage_report.tcl)
 GRT_KEY := $(call key,$(CTS_KEY),flow/route.mk flow/route_layers.tcl)
-ROUTE_KEY := $(call key,$(GRT_KEY),flow/route.mk tools/hooks/route_clock.tcl)
-ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.mk flow/eco.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/route_layers.tcl \
+ROUTE_KEY := $(call key,$(GRT_KEY),flow/route.mk $(GRADE_ROUTE_FILES) tools/hooks/route_clock.tcl)
+ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.mk $(GRADE_ECO_FILES) flow/eco.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/route_layers.tcl \
   $(ECO_REPAIR_TCL))
 FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 
@@ -76,9 +142,10 @@ FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 ci:
 	bash scripts/ci.sh
 
-# every level to GDS, the sign-off command and the project's own checks, for release 1.1 or RELEASE=1.0
+# every product to GDS, the sign-off command and the project's own checks: release 1.2 (both grades, or
+# the one that GRADE names), or RELEASE=1.1 or RELEASE=1.0
 signoff:
-	RELEASE=$(RELEASE) bash scripts/signoff.sh
+	RELEASE=$(RELEASE) $(if $(filter command line,$(origin GRADE)),PRODUCTS=$(GRADE)) bash scripts/signoff.sh
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/pdn-$(PDN_KEY)
@@ -96,7 +163,7 @@ ci-flow:
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/placed.def
 
 # synthesis
-$(STAMPS)/synth-$(SYNTH_KEY):
+$(STAMPS)/synth-$(SYNTH_KEY): | $(if $(filter 160,$(GRADE)),$(GRADE_SRC)/key-$(GRADE_SOURCE_KEY) $(GRADE_SDC))
 	rm -f $(STAMPS)/synth-*
 	$(call run_synth,$(BUILD)/synth)
 	cp $(BUILD)/synth/synth.v $(BUILD)/synth.v
@@ -139,6 +206,7 @@ $(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/pdn-$(PDN_KEY)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(ORFS_REPORTS)/scan_stitch.rpt $(BUILD)/scan_stitch.rpt
+	$(if $(GRADE_PLACE_FILES),cp $(ORFS_REPORTS)/reset_tree.rpt $(BUILD)/reset_tree.rpt && cat $(BUILD)/reset_tree.rpt)
 	touch $@
 
 $(STAMPS)/place-check-$(PLACE_CHECK_KEY): $(STAMPS)/place-$(PLACE_KEY)
@@ -233,7 +301,7 @@ readme-picture: final
 FLOORPLAN_DEF ?= $(if $(filter 1.0,$(RELEASE)),$(BUILD)/placed.def,$(QPE_BUILD)/final.def)
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --floorplan-def $(BUILD)/floorplan.def \
-	  --config flow/config.mk --scan-report $(BUILD)/scan_replace.rpt
+	  --config $(FLOW_CONFIG) --scan-report $(BUILD)/scan_replace.rpt
 
 # insertion delay and skew over every sink, against the specification's targets and caps
 CLOCK_DEF ?= $(QPE_BUILD)/final.def
@@ -264,3 +332,4 @@ include tools/pair.mk
 include flow/pair/pair.mk
 include scripts/handoff.mk
 include eco/engine_id.mk
+include grade/mixed.mk

@@ -81,7 +81,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/stamps/layout-$(ECO_LAYOUT_KEY)
 	  || { rm -f $@; tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 
 # synthesis of the patched RTL, the reference of the ECO's equivalence checks
-ECO_SYNTH_KEY := $(call key,$(ECO_SOURCE_KEY),$(SDC) $(SYNTH_INPUTS) designs/arborg_qpe_eco.json)
+ECO_SYNTH_KEY := $(call key,$(ECO_SOURCE_KEY),constraints/arborg_qpe.func.sdc $(SYNTH_INPUTS) designs/arborg_qpe_eco.json)
 
 .PHONY: eco-synth
 
