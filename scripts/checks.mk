@@ -9,13 +9,18 @@ CHECK_SPEF ?=
 reset-check:
 	bash scripts/reset_check.sh $(CHECK_NETLIST)
 
+# Each grade is simulated and timed at its own clock, into a folder of its own.
+POWER_DIR := $(if $(filter 160,$(GRADE)),build/checks/power_160,build/checks/power)
+POWER_PERIOD_NS := $(if $(filter 160,$(GRADE)),$(GRADE_CLK_NS),$(SOURCE_CLK_NS))
+
 power-ratio:
 	PNR_EXE=$(PNR_EXE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) \
-	  $(PYTHON) scripts/power_ratio.py --netlist $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+	  $(PYTHON) scripts/power_ratio.py --netlist $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  --sdc $(QPE_FUNC_SDC) --period-ns $(POWER_PERIOD_NS) --out $(POWER_DIR)
 
 # Exit criteria, read from the sign-off reports and the reports of the package's checks. A report that is
 # missing, unparsed or older than what it was made from fails its criterion.
-POWER_REPORT := build/checks/power/power_ratio.txt
+POWER_REPORT := $(POWER_DIR)/power_ratio.txt
 POWER_LIMIT_PCT := 15
 
 exit-criteria:
@@ -27,7 +32,8 @@ exit-criteria:
 	  --chains $(PAIR_CHAINS)/report.txt --chain-modes "$(PAIR_MODES)" --chain-corners "$(VIEW_CORNERS)" \
 	  --chain-links $(PAIR_LINKS) \
 	  $(foreach mode,$(PAIR_MODES),$(foreach corner,$(PAIR_CORNERS),--flat $(PAIR_TIMING)/$(mode)_$(corner).txt)) \
-	  --power $(POWER_REPORT) --power-limit-pct $(POWER_LIMIT_PCT) --power-netlist $(QPE_BUILD)/final.v
+	  --power $(POWER_REPORT) --power-limit-pct $(POWER_LIMIT_PCT) --power-netlist $(QPE_BUILD)/final.v \
+	  --power-period-ns $(POWER_PERIOD_NS)
 
 # IR feed points
 # Sign-off feeds the macro's static IR analysis at the crossings of its TopMetal1 supply pins with the

@@ -237,7 +237,7 @@ def flat(files, inputs):
 
 # idle power
 
-def power(path, limit, expected, inputs):
+def power(path, limit, expected, inputs, period_ns):
     text = read_report(path)
     require_fresh(path, inputs)
 
@@ -252,12 +252,15 @@ def power(path, limit, expected, inputs):
         raise Miss(f"{path} is of {netlist}, not of {expected}")
     parasitics = re.findall(r"^parasitics extracted, (\S+),", text, re.M)
     require_fresh(path, [netlist, layout] + parasitics)
+    period = float(one(rf"^clk period ({NUMBER}) ns in both simulations", "the clk period"))
+    if abs(period - period_ns) > 1e-6:
+        raise Miss(f"{path} was simulated with clk at {period:g} ns, not at {period_ns:g} ns")
     idle = one(rf"^idle standard-cell power ({NUMBER}) mW", "the idle power")
     full = one(rf"^full load standard-cell power ({NUMBER}) mW", "the full-load power")
     ratio = float(one(rf"^idle over full-load standard-cell power: ({NUMBER})% against {NUMBER}%$", "the ratio"))
     verdict = one(r"^power ratio: (PASS|FAIL)$", "the verdict")
     good = verdict == "PASS" and ratio <= limit
-    return good, f"{ratio:.2f}% ({idle} against {full} mW, {netlist}), limit {limit:g}%"
+    return good, f"{ratio:.2f}% ({idle} against {full} mW, {netlist}, clk {period:g} ns), limit {limit:g}%"
 
 
 def named(values):
@@ -285,6 +288,7 @@ def main():
     parser.add_argument("--power", required=True)
     parser.add_argument("--power-limit-pct", type=float, required=True)
     parser.add_argument("--power-netlist", required=True, help="the netlist that the ratio must be of")
+    parser.add_argument("--power-period-ns", type=float, required=True, help="the clk period that it must be simulated at")
     parser.add_argument("--inputs", action="append", default=[],
                         help="CRITERION=FILE: the criterion's reports must be newer (liberty, chains, flat, power)")
     arguments = parser.parse_args()
@@ -304,7 +308,7 @@ def main():
                                                  inputs.get("chains", []))),
         ("pair flat timing", lambda: flat(arguments.flat, inputs.get("flat", []))),
         ("idle power ratio", lambda: power(arguments.power, arguments.power_limit_pct, arguments.power_netlist,
-                                                  inputs.get("power", []))),
+                                                  inputs.get("power", []), arguments.power_period_ns)),
     ]
 
     failed = 0

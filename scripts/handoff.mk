@@ -2,6 +2,9 @@
 QPE_FINAL_GDS := $(QPE_FINAL_ODB:.odb=.gds)
 HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_MODES := func shift
+# the functional constraints are the grade's; shift is shared by every grade
+QPE_SDC_func := $(QPE_FUNC_SDC)
+QPE_SDC_shift := constraints/arborg_qpe.shift.sdc
 
 # sign-off's extraction corner behind each corner of the views
 SIGNOFF_CORNER_slow := slow_1p08V_125C
@@ -23,7 +26,7 @@ HANDOFF_FILES := $(HANDOFF)/arborg_qpe.gds $(HANDOFF)/arborg_qpe.lef $(HANDOFF)/
 
 # The manifest is written on every call, because the commit can change when no file does.
 handoff: $(HANDOFF_FILES)
-	$(PYTHON) scripts/handoff_manifest.py --package $(HANDOFF) --release $(RELEASE) --report $(QPE_SIGNOFF)/report.json \
+	$(PYTHON) scripts/handoff_manifest.py --package $(HANDOFF) --release $(PACKAGE_RELEASE) --grade $(GRADE) --report $(QPE_SIGNOFF)/report.json \
 	  --config $(QPE_CONFIG) --parasitics $(QPE_SIGNOFF)/parasitics --gds arborg_qpe.gds \
 	  --copy arborg_qpe.gds=$(QPE_FINAL_GDS) --copy arborg_qpe.lef=$(QPE_VIEWS)/arborg_qpe.lef \
 	  --copy arborg_qpe.pins=$(QPE_VIEWS)/arborg_qpe.pins \
@@ -31,7 +34,7 @@ handoff: $(HANDOFF_FILES)
 	  $(foreach corner,$(VIEW_CORNERS), \
 	    --signoff-copy arborg_qpe_$(corner).spef=$(QPE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
 	  --written arborg_qpe.v=$(QPE_FINAL_ODB) --written arborg_qpe.pg.v=$(QPE_FINAL_ODB) \
-	  $(foreach mode,$(HANDOFF_MODES),--written arborg_qpe.$(mode).sdc=constraints/arborg_qpe.$(mode).sdc)
+	  $(foreach mode,$(HANDOFF_MODES),--written arborg_qpe.$(mode).sdc=$(QPE_SDC_$(mode)))
 
 # stream, abstract, pin order and Liberty, as built
 $(HANDOFF)/arborg_qpe.gds: $(QPE_FINAL_GDS)
@@ -61,16 +64,18 @@ $(HANDOFF)/arborg_qpe.v $(HANDOFF)/arborg_qpe.pg.v &: $(QPE_FINAL_ODB) scripts/h
 
 # Constraints by mode with sign-off's port references resolved on the final layout, read back in
 # another timer before they go into the package.
-$(HANDOFF)/arborg_qpe.%.sdc: constraints/arborg_qpe.%.sdc $(QPE_FINAL_ODB) $(HANDOFF_SPEFS) $(HANDOFF)/arborg_qpe.v \
+$(HANDOFF)/arborg_qpe.func.sdc: $(QPE_SDC_func)
+$(HANDOFF)/arborg_qpe.shift.sdc: $(QPE_SDC_shift)
+$(HANDOFF)/arborg_qpe.%.sdc: $(QPE_FINAL_ODB) $(HANDOFF_SPEFS) $(HANDOFF)/arborg_qpe.v \
   $(QPE_SIGNOFF)/report.json scripts/resolve_sdc.tcl scripts/sdc_readback.tcl scripts/check_handoff_sdc.py
 	mkdir -p $(HANDOFF_WORK)
-	RESOLVE_CORNERS="$(VIEW_CORNERS)" RESOLVE_ODB=$(QPE_FINAL_ODB) RESOLVE_SDC=$< RESOLVE_OUT=$(HANDOFF_WORK)/written.$*.sdc \
+	RESOLVE_CORNERS="$(VIEW_CORNERS)" RESOLVE_ODB=$(QPE_FINAL_ODB) RESOLVE_SDC=$(QPE_SDC_$*) RESOLVE_OUT=$(HANDOFF_WORK)/written.$*.sdc \
 	  $(foreach corner,$(VIEW_CORNERS),RESOLVE_LIBS_$(corner)="$(CORNER_LIBS_$(corner))" \
 	    RESOLVE_SPEF_$(corner)=$(HANDOFF)/arborg_qpe_$(corner).spef) \
 	  $(call run_pnr,scripts/resolve_sdc.tcl) > $(HANDOFF_WORK)/resolve.$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/resolve.$*.log; exit 1; }
 	grep "^resolve:" $(HANDOFF_WORK)/resolve.$*.log
-	{ echo "# $* mode of arborg_qpe, written by make handoff from $< on $(QPE_FINAL_ODB) with clocks propagated"; \
+	{ echo "# $* mode of arborg_qpe, written by make handoff from $(QPE_SDC_$*) on $(QPE_FINAL_ODB) with clocks propagated"; \
 	  echo "# Port delays count from the register that -reference_pin names, the one nearest the mean clock"; \
 	  echo "# arrival at the $(VIEW_CORNERS) corners. Loads are in pF and times in ns."; \
 	  cat $(HANDOFF_WORK)/written.$*.sdc; } > $(HANDOFF_WORK)/arborg_qpe.$*.sdc

@@ -46,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser(description="check the hand-off package against its sign-off run and list it")
     parser.add_argument("--package", required=True)
     parser.add_argument("--release", required=True, help="the release that the package belongs to")
+    parser.add_argument("--grade", required=True, choices=["140", "160"], help="the engine's speed grade in MHz")
     parser.add_argument("--report", required=True, help="the engine's report.json")
     parser.add_argument("--config", required=True, help="the engine's sign-off configuration")
     parser.add_argument("--parasitics", required=True, help="folder of sign-off's extraction")
@@ -128,6 +129,7 @@ def main():
     manifest = {
         "design": report.get("top"),
         "release": arguments.release,
+        "grade_mhz": int(arguments.grade),
         "commit": commit + ("-dirty" if changes else ""),
         "changed_files": [line[3:] for line in changes],
         "signoff": {
@@ -143,7 +145,7 @@ def main():
     partial.write_text(json.dumps(manifest, indent=2) + "\n")
     partial.replace(target)
 
-    print(f"{target}: release {arguments.release}, {len(files)} files, commit {manifest['commit']}, "
+    print(f"{target}: release {arguments.release}, {arguments.grade} MHz grade, {len(files)} files, commit {manifest['commit']}, "
           f"sign-off {report['verdict']} of {report.get('name')} at {manifest['signoff']['time']}")
     for entry in files:
         print(f"  {entry['sha256'][:16]}  {entry['bytes']:>10}  {entry['name']}  ({entry['origin']})")

@@ -11,7 +11,6 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ["tb/arborg_tb_pkg.sv", "tb/arborg_qpe_tb.sv"]
 BENCH_TOP = "arborg_qpe_tb"
 SCOPE = ["arborg_qpe_tb", "dut"]
-PERIOD_NS = 7.142
 CLOCK_PORTS = ["clk", "aclk"]
 
 
@@ -30,6 +29,8 @@ def parse_arguments():
     parser.add_argument("--sdc", default="constraints/arborg_qpe.func.sdc")
     parser.add_argument("--out", default="build/checks/power")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--period-ns", type=float, default=7.142,
+                        help="clk period of the simulations, the constraints' (aclk runs at twice it)")
     parser.add_argument("--timer", default=os.environ.get("PNR_EXE"), help="timer executable (default $PNR_EXE)")
     parser.add_argument("--lef", action="append", default=None)
     parser.add_argument("--lib", action="append", default=None, help="typical-corner Liberty files")
@@ -77,11 +78,11 @@ def cell_models():
     return models
 
 
-def simulate(name, netlist, out, timeout_s, extra):
+def simulate(name, netlist, out, timeout_s, extra, period_ns):
     log = out / f"{name}.log"
     command = ["tools/simulate.sh", BENCH_TOP, "1", "define:FUNCTIONAL", "zero-delay", "threads:4"]
     command += [f"library:{model}" for model in cell_models()]
-    command += BENCH + [str(netlist)] + extra
+    command += BENCH + [str(netlist)] + extra + [f"+period_ns={period_ns:g}"]
     start = time.time()
     with open(log, "w") as handle:
         try:
@@ -307,7 +308,7 @@ def main():
         idle_window = f"given activity {shown(idle_saif)}"
         expected_idle = None
     else:
-        text = simulate("idle", arguments.netlist, out, arguments.timeout_s, ["+test=idle"])
+        text = simulate("idle", arguments.netlist, out, arguments.timeout_s, ["+test=idle"], arguments.period_ns)
         bench_passed("idle", text)
         idle_start = figure(text, "idle_start_ns")
         idle_end = figure(text, "idle_end_ns")
@@ -316,9 +317,10 @@ def main():
         idle_saif = out / "idle.saif"
         simulate("idle_window", arguments.netlist, out, arguments.timeout_s,
                  ["+test=idle", f"activity:{idle_saif}", f"activity-scope:{'.'.join(SCOPE)}",
-                  f"activity-from:{round(idle_start * 1000)}", f"stop:{round(idle_end * 1000)}"])
+                  f"activity-from:{round(idle_start * 1000)}", f"stop:{round(idle_end * 1000)}"],
+                 arguments.period_ns)
         idle_window = (f"+test=idle from {idle_start:.3f} to {idle_end:.3f} ns "
-                       f"({(idle_end - idle_start) / PERIOD_NS:.0f} cycles)")
+                       f"({(idle_end - idle_start) / arguments.period_ns:.0f} cycles)")
         expected_idle = round((idle_end - idle_start) * 1000)
 
     # workload window
@@ -328,7 +330,8 @@ def main():
     else:
         workload_saif = out / "workload.saif"
         text = simulate("workload", arguments.netlist, out, arguments.timeout_s,
-                        ["+test=workload", f"activity:{workload_saif}", f"activity-scope:{'.'.join(SCOPE)}"])
+                        ["+test=workload", f"activity:{workload_saif}", f"activity-scope:{'.'.join(SCOPE)}"],
+                        arguments.period_ns)
         bench_passed("workload", text)
         workload_window = "the whole +test=workload run"
 
@@ -337,13 +340,13 @@ def main():
     windows = {}
     for window, saif in (("idle", idle_saif), ("workload", workload_saif)):
         duration, nets = read_saif(saif)
-        if window == "idle" and expected_idle is not None and abs(duration - expected_idle) > PERIOD_NS * 1000:
+        if window == "idle" and expected_idle is not None and abs(duration - expected_idle) > arguments.period_ns * 1000:
             raise CheckError(f"idle activity covers {duration} ps, the window {expected_idle} ps")
         pin_saif = out / f"{window}.pins.saif"
         unsimulated = write_pin_saif(pin_saif, duration, nets, layout_nets)
         windows[window] = (duration, pin_saif, unsimulated)
     duration_ns = windows["workload"][0] / 1000
-    workload_window += f", {duration_ns:.3f} ns ({duration_ns / PERIOD_NS:.0f} cycles)"
+    workload_window += f", {duration_ns:.3f} ns ({duration_ns / arguments.period_ns:.0f} cycles)"
 
     idle = run_timer(arguments, "idle", windows["idle"][1], out)
     workload = run_timer(arguments, "workload", windows["workload"][1], out)
@@ -355,6 +358,7 @@ def main():
     say(f"parasitics {parasitics}, typical corner ({', '.join(Path(lib).name for lib in arguments.lib)})")
     say(f"idle window: {idle_window}")
     say(f"workload window: {workload_window}")
+    say(f"clk period {arguments.period_ns:g} ns in both simulations (+period_ns), aclk at twice it")
     say(f"layout nets without simulated activity: {windows['idle'][2]} (idle), {windows['workload'][2]} (workload)")
     # Without a clock tree the ports drive the clock pins, and the switching of those nets is no cell's power.
     say("cell pins driven straight from the clock ports: "

@@ -1,95 +1,164 @@
 #!/usr/bin/env bash
-# every level from the sources to GDS, then the sign-off command and the project's own checks
+# every product of a release from the sources to GDS, then the sign-off command and the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 logs=build/signoff-run
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
-  fi
-}
-
-# the verdict line decides, and OPEN counts as a pass only because its misses stand in signoff/pending
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures.
-signoff_step() {
-  signoff run "$@" ${SIGNOFF_RECORD:+--record}
-  local status=$?
-  [ $status -eq 0 ] || return 1
-}
 
 # Release 1.1 is the release 1.0 database with the engine-ID ECO; RELEASE=1.0 signs off that database alone.
-export RELEASE=${RELEASE:-1.1}
+# Release 1.2 is release 1.1's 140 MHz macro and the 160 MHz grade, PRODUCTS="140 160"; each runs its own
+# sequence of steps, and the two run side by side.
+export RELEASE=${RELEASE:-1.2}
 case $RELEASE in
-  1.0)
-    qpe=build/arborg_qpe
-    qpe_name=arborg_qpe
-    qpe_config=signoff/arborg_qpe.toml
-    pair_name=arborg_pair
-    pair_config=signoff/arborg_pair.toml
-    ;;
-  1.1)
-    qpe=build/arborg_qpe_eco
-    qpe_name=arborg_qpe-eco
-    qpe_config=signoff/arborg_qpe_eco.toml
-    pair_name=arborg_pair-eco
-    pair_config=signoff/arborg_pair_eco.toml
-    ;;
+  1.0 | 1.1) products=140 ;;
+  1.2) products=${PRODUCTS:-140 160} ;;
   *)
-    echo "RELEASE is 1.0 or 1.1, not $RELEASE"
+    echo "RELEASE is 1.0, 1.1 or 1.2, not $RELEASE"
     exit 1
     ;;
 esac
-echo "release $RELEASE"
+echo "release $RELEASE, products: $products MHz"
 
-# arborg_qpe to GDS: the release 1.0 database, then for 1.1 the ECO on it and its proof against the patched RTL
-step layout make final
-if [ "$RELEASE" = 1.1 ]; then
-  step release-1.0-database make eco-start-check
-  step eco make eco-layout build/arborg_qpe_eco/final.gds eco-synth
-  step eco-equivalence make eco-equivalence
+# One product's steps. Each step's log is build/signoff-run/[160-]NAME.log, and the product's tally goes
+# to build/signoff-run/PRODUCT.tally.
+run_product() {
+  local grade=$1
+  local prefix=""
+  local passed=0
+  local failed=0
+  local failures=()
+  local qpe qpe_config pair_config
+  [ "$grade" = 160 ] && prefix="160-"
+
+  step() {
+    local name=$prefix$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+      passed=$((passed + 1))
+      echo "PASS $name ($((SECONDS - start)) s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL $name ($((SECONDS - start)) s)"
+      tail -n 25 "$logs/$name.log" | sed "s/^/    $prefix/"
+    fi
+  }
+
+  # the verdict line decides, and OPEN counts as a pass only because its misses stand in signoff/pending
+  # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures.
+  signoff_step() {
+    signoff run "$@" ${SIGNOFF_RECORD:+--record}
+    local status=$?
+    [ $status -eq 0 ] || return 1
+  }
+
+  mk() {
+    make GRADE="$grade" "$@"
+  }
+
+  case $RELEASE/$grade in
+    1.0/140)
+      qpe=build/arborg_qpe
+      qpe_config=signoff/arborg_qpe.toml
+      pair_config=signoff/arborg_pair.toml
+      ;;
+    1.1/140 | 1.2/140)
+      qpe=build/arborg_qpe_eco
+      qpe_config=signoff/arborg_qpe_eco.toml
+      pair_config=signoff/arborg_pair_eco.toml
+      ;;
+    1.2/160)
+      qpe=build/arborg_qpe_160
+      qpe_config=signoff/arborg_qpe_160.toml
+      pair_config=signoff/arborg_pair_160.toml
+      ;;
+    *)
+      echo "no $grade MHz product in release $RELEASE"
+      return 1
+      ;;
+  esac
+  local qpe_name pair_name
+  qpe_name=$(basename "$qpe_config" .toml)
+  pair_name=$(basename "$pair_config" .toml)
+
+  if [ "$grade" = 140 ]; then
+    # arborg_qpe to GDS: the release 1.0 database, then from 1.1 on the ECO on it and its proof against the
+    # patched RTL
+    step layout mk final
+    if [ "$RELEASE" != 1.0 ]; then
+      step release-1.0-database mk eco-start-check
+      step eco mk eco-layout build/arborg_qpe_eco/final.gds eco-synth
+      step eco-equivalence mk eco-equivalence
+    fi
+  else
+    # the grade to GDS from its own synthesis, and its placed netlist proved against its RTL
+    step layout mk final
+    step equivalence mk equivalence
+  fi
+  step views mk views
+
+  # sign-off of the macro, its hand-off package, then its own checks
+  step "signoff-$qpe_name" signoff_step "$qpe_config"
+  step handoff mk handoff
+  step floorplan-check mk check-floorplan
+  step clock-report mk clock-report
+  step ir-sources mk ir-sources
+  step scan-shift mk scan-sim
+  step reset-check mk reset-check CHECK_NETLIST="$qpe/final.v"
+  step power-ratio mk power-ratio CHECK_NETLIST="$qpe/final.v" CHECK_SPEF="$qpe/final_report.spef"
+  step liberty-against-sta mk check-views
+  if [ "$RELEASE" != 1.0 ] && [ "$grade" = 140 ]; then
+    step view-diff mk view-diff
+  fi
+
+  # arborg_pair to GDS from the package, its sign-off, flat timing and chain timing by the models
+  step pair-layout mk pair-layout
+  step "signoff-$pair_name" signoff_step "$pair_config"
+  step pair-flat-timing mk pair-timing
+  step pair-chain-timing mk pair-chain-timing
+
+  # every exit criterion, from the reports above
+  step exit-criteria mk exit-criteria
+
+  if [ $failed -gt 0 ]; then
+    echo "$grade MHz: failed steps: ${failures[*]}"
+  fi
+  echo "$grade MHz: $passed passed, $failed failed"
+  echo "$passed $failed" > "$logs/$grade.tally"
+}
+
+rm -f "$logs"/*.tally
+for grade in $products; do
+  run_product "$grade" &
+done
+wait
+
+# where both grades are built, their chain timing when they abut in one row
+total_failed=0
+total_passed=0
+if [ "$RELEASE" = 1.2 ] && [ "$products" = "140 160" ]; then
+  start=$SECONDS
+  if make mixed-chain-timing > "$logs/mixed-chain-timing.log" 2>&1; then
+    total_passed=1
+    echo "PASS mixed-chain-timing ($((SECONDS - start)) s)"
+  else
+    total_failed=1
+    echo "FAIL mixed-chain-timing ($((SECONDS - start)) s)"
+    tail -n 25 "$logs/mixed-chain-timing.log" | sed 's/^/    /'
+  fi
 fi
-step views make views
 
-# sign-off of the macro, its hand-off package, then its own checks
-step signoff-$qpe_name signoff_step $qpe_config
-step handoff make handoff
-step floorplan-check make check-floorplan
-step clock-report make clock-report
-step ir-sources make ir-sources
-step scan-shift make scan-sim
-step reset-check make reset-check CHECK_NETLIST=$qpe/final.v
-step power-ratio make power-ratio CHECK_NETLIST=$qpe/final.v CHECK_SPEF=$qpe/final_report.spef
-step liberty-against-sta make check-views
-if [ "$RELEASE" = 1.1 ]; then
-  step view-diff make view-diff
-fi
-
-# arborg_pair to GDS from the package, its sign-off, flat timing and chain timing by the models
-step pair-layout make pair-layout
-step signoff-$pair_name signoff_step $pair_config
-step pair-flat-timing make pair-timing
-step pair-chain-timing make pair-chain-timing
-
-# every exit criterion, from the reports above
-step exit-criteria make exit-criteria
-
-if [ $failed -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+for grade in $products; do
+  if [ ! -f "$logs/$grade.tally" ]; then
+    echo "$grade MHz: no tally, the sequence did not end"
+    total_failed=$((total_failed + 1))
+    continue
+  fi
+  read -r passed failed < "$logs/$grade.tally"
+  total_passed=$((total_passed + passed))
+  total_failed=$((total_failed + failed))
+done
+echo "$total_passed passed, $total_failed failed"
+[ $total_failed -eq 0 ]

@@ -32,7 +32,7 @@ $(QPE_VIEWS)/arborg_qpe.lef $(QPE_VIEWS)/arborg_qpe.pins &: $(QPE_FINAL_ODB) flo
 
 # The timing views are written from the functional constraints without their driving cells, which would
 # otherwise be counted into every arc.
-$(QPE_VIEWS)/arborg_qpe.views.sdc: constraints/arborg_qpe.func.sdc
+$(QPE_VIEWS)/arborg_qpe.views.sdc: $(QPE_FUNC_SDC)
 	mkdir -p $(QPE_VIEWS)
 	echo "# written by make views from $< without its set_driving_cell lines" > $@
 	sed '/^set_driving_cell/d' $< >> $@
@@ -69,20 +69,20 @@ $(VIEW_CHECK)/%_compare.txt: $(VIEW_CHECK)/%_flat.txt $(VIEW_CHECK)/%_model.txt 
 	  > $@.part || true
 	if tail -n 1 $@.part | grep -Eq "^$*: (PASS|FAIL)"; then mv $@.part $@; else cat $@.part; rm -f $@.part; exit 1; fi
 
-$(VIEW_CHECK)/%_flat.txt: $(QPE_BUILD)/final.v $(QPE_BUILD)/final_report.spef constraints/arborg_qpe.func.sdc \
+$(VIEW_CHECK)/%_flat.txt: $(QPE_BUILD)/final.v $(QPE_BUILD)/final_report.spef $(QPE_FUNC_SDC) \
   scripts/port_slack.tcl
 	mkdir -p $(VIEW_CHECK)
 	CHECK_ROLE=flat CHECK_TOP=arborg_qpe CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" CHECK_LIBS="$(CORNER_LIBS_$*)" \
 	  CHECK_NETLIST=$(QPE_BUILD)/final.v CHECK_SPEF=$(QPE_BUILD)/final_report.spef \
-	  CHECK_SDC=constraints/arborg_qpe.func.sdc CHECK_PLAIN_INPUTS="$(VIEW_PLAIN_INPUTS)" CHECK_TABLE=$@ \
+	  CHECK_SDC=$(QPE_FUNC_SDC) CHECK_PLAIN_INPUTS="$(VIEW_PLAIN_INPUTS)" CHECK_TABLE=$@ \
 	  CHECK_DIR=$(VIEW_CHECK) $(call run_pnr,scripts/port_slack.tcl) > $(VIEW_CHECK)/$*_flat.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEW_CHECK)/$*_flat.log; exit 1; }
 
-$(VIEW_CHECK)/%_model.txt: $(VIEW_MODELS)/arborg_qpe_%.lib $(VIEW_MODELS)/arborg_qpe.lef constraints/arborg_qpe.func.sdc \
+$(VIEW_CHECK)/%_model.txt: $(VIEW_MODELS)/arborg_qpe_%.lib $(VIEW_MODELS)/arborg_qpe.lef $(QPE_FUNC_SDC) \
   scripts/port_slack.tcl
 	mkdir -p $(VIEW_CHECK)
 	CHECK_ROLE=model CHECK_TOP=arborg_qpe CHECK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(VIEW_MODELS)/arborg_qpe.lef" \
-	  CHECK_LIBS="$(CELL_LIB_$*)" CHECK_MODEL=$< CHECK_SDC=constraints/arborg_qpe.func.sdc \
+	  CHECK_LIBS="$(CELL_LIB_$*)" CHECK_MODEL=$< CHECK_SDC=$(QPE_FUNC_SDC) \
 	  CHECK_PLAIN_INPUTS="$(VIEW_PLAIN_INPUTS)" CHECK_TABLE=$@ CHECK_DIR=$(VIEW_CHECK) \
 	  $(call run_pnr,scripts/port_slack.tcl) > $(VIEW_CHECK)/$*_model.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEW_CHECK)/$*_model.log; exit 1; }
@@ -112,12 +112,12 @@ PAIR_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(HANDOFF)/arborg_qpe.lef
 pair-layout: $(PAIR_BUILD)/final.def $(PAIR_BUILD)/final.gds $(PAIR_BUILD)/final.png
 
 $(PAIR_BUILD)/final.def $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef &: $(PAIR_BUILD)/synth.v \
-  $(HANDOFF)/arborg_qpe.lef $(HANDOFF)/arborg_qpe.pins $(HANDOFF)/arborg_qpe_slow.lib constraints/arborg_pair.func.sdc \
+  $(HANDOFF)/arborg_qpe.lef $(HANDOFF)/arborg_qpe.pins $(HANDOFF)/arborg_qpe_slow.lib $(PAIR_FUNC_SDC) \
   flow/pair/layout.tcl flow/pair/pair.mk scripts/check_pin_order.py
 	mkdir -p $(PAIR_LAYOUT)
 	$(PYTHON) scripts/check_pin_order.py $(HANDOFF)/arborg_qpe.pins --links $(PAIR_LINKS)
 	PAIR_LEFS="$(PAIR_LEFS)" PAIR_LIBS="$(SLOW_LIB) $(HANDOFF)/arborg_qpe_slow.lib" PAIR_NETLIST=$(PAIR_BUILD)/synth.v \
-	  PAIR_SDC=constraints/arborg_pair.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TRACKS=flow/make_tracks.tcl \
+	  PAIR_SDC=$(PAIR_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TRACKS=flow/make_tracks.tcl \
 	  PAIR_MARGIN=$(PAIR_MARGIN) PAIR_INSET_X=$(PAIR_INSET_X) PAIR_INSET_Y=$(PAIR_INSET_Y) PAIR_HALO=$(PAIR_HALO) \
 	  PAIR_LINKS=$(PAIR_LINKS) PAIR_STRAP_WIDTH=$(PAIR_STRAP_WIDTH) PAIR_STRAP_PITCH=$(PAIR_STRAP_PITCH) \
 	  PAIR_STRAP_OFFSET=$(PAIR_STRAP_OFFSET) PAIR_CLOCK_BUFFER=sg13g2_buf_16 PAIR_PORT_BUFFER=sg13g2_buf_4 \
@@ -148,6 +148,9 @@ $(PAIR_BUILD)/final.png: $(PAIR_BUILD)/final.def flow/pair/image.tcl
 # flat timing of the pair, one mode and corner in each session
 PAIR_TIMING := $(PAIR_BUILD)/timing
 PAIR_MODES := func shift
+# the functional constraints are the grade's; shift is shared by every grade
+PAIR_SDC_func := $(PAIR_FUNC_SDC)
+PAIR_SDC_shift := constraints/arborg_pair.shift.sdc
 PAIR_CORNERS := slow fast
 
 # Each engine takes the package's netlist and sign-off's extraction at the corner.
@@ -155,12 +158,13 @@ pair-timing: $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef $(HANDOFF)/arborg_qp
   $(foreach corner,$(PAIR_CORNERS),$(HANDOFF)/arborg_qpe_$(corner).spef)
 	mkdir -p $(PAIR_TIMING)
 	status=0; for mode in $(PAIR_MODES); do for corner in $(PAIR_CORNERS); do \
+	  case $$mode in func) sdc=$(PAIR_SDC_func);; shift) sdc=$(PAIR_SDC_shift);; esac; \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
 	  rm -f $(PAIR_TIMING)/$${mode}_$$corner*; \
 	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" TIMING_LIBS="$$libs" \
 	    TIMING_ENGINE_NETLIST=$(HANDOFF)/arborg_qpe.v TIMING_ENGINE_SPEF=$(HANDOFF)/arborg_qpe_$$corner.spef \
 	    TIMING_PAIR_NETLIST=$(PAIR_BUILD)/final.v TIMING_PAIR_SPEF=$(PAIR_BUILD)/final.spef \
-	    TIMING_SDC=constraints/arborg_pair.$$mode.sdc TIMING_REPORT=$(PAIR_TIMING)/$${mode}_$$corner.txt \
+	    TIMING_SDC=$$sdc TIMING_REPORT=$(PAIR_TIMING)/$${mode}_$$corner.txt \
 	    $(call run_pnr,scripts/pair_timing.tcl) > $(PAIR_TIMING)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  if [ -s $(PAIR_TIMING)/$${mode}_$$corner.txt ]; then grep -v ": read " $(PAIR_TIMING)/$${mode}_$$corner.txt; \
 	  else echo "$$mode $$corner: no report"; tail -5 $(PAIR_TIMING)/$${mode}_$$corner.log; status=1; fi; \
@@ -172,13 +176,14 @@ PAIR_CHAINS := $(PAIR_BUILD)/chains
 # The report is kept when timing fails too, and only a session that ends without a verdict fails the rule.
 $(PAIR_CHAINS)/report.txt: $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef $(HANDOFF)/arborg_qpe.lef \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/arborg_qpe_$(corner).lib) \
-  $(foreach mode,$(PAIR_MODES),constraints/arborg_pair.$(mode).sdc) scripts/chain_timing.tcl
+  $(foreach mode,$(PAIR_MODES),$(PAIR_SDC_$(mode))) scripts/chain_timing.tcl
 	rm -rf $(PAIR_CHAINS) && mkdir -p $(PAIR_CHAINS)
 	for mode in $(PAIR_MODES); do for corner in $(VIEW_CORNERS); do \
+	  case $$mode in func) sdc=$(PAIR_SDC_func);; shift) sdc=$(PAIR_SDC_shift);; esac; \
 	  case $$corner in slow) libs="$(CELL_LIB_slow)";; typ) libs="$(CELL_LIB_typ)";; fast) libs="$(CELL_LIB_fast)";; esac; \
 	  CHAIN_MODE=$$mode CHAIN_CORNER=$$corner CHAIN_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(HANDOFF)/arborg_qpe.lef" \
 	    CHAIN_LIBS="$$libs $(HANDOFF)/arborg_qpe_$$corner.lib" CHAIN_NETLIST=$(PAIR_BUILD)/final.v \
-	    CHAIN_SPEF=$(PAIR_BUILD)/final.spef CHAIN_SDC=constraints/arborg_pair.$$mode.sdc CHAIN_LINKS=$(PAIR_LINKS) \
+	    CHAIN_SPEF=$(PAIR_BUILD)/final.spef CHAIN_SDC=$$sdc CHAIN_LINKS=$(PAIR_LINKS) \
 	    CHAIN_REPORT=$(PAIR_CHAINS)/$${mode}_$$corner.txt \
 	    $(call run_pnr,scripts/chain_timing.tcl) > $(PAIR_CHAINS)/$${mode}_$$corner.log 2>&1; \
 	  if ! tail -n 1 $(PAIR_CHAINS)/$${mode}_$$corner.txt 2>/dev/null | grep -Eq ": (PASS|FAIL)$$"; then \
