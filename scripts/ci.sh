@@ -60,6 +60,15 @@ step signoff-arborg_pair-eco signoff_step "$logs/signoff-arborg_pair-eco" signof
 step flow make ci-flow
 step equivalence make equivalence
 
+# the 160 MHz grade: its constraints and sources, the locked testbench on its RTL, its synthesis and
+# placement with the floorplan check, and its placed netlist proved against release 1.1's RTL
+step grade-sdc-check bash tests/grade/run.sh sdc
+step grade-sources make grade-sources grade-sdc GRADE=160
+step signoff-arborg_qpe_160 signoff_step "$logs/signoff-arborg_qpe_160" signoff/arborg_qpe_160.toml \
+  --only lock,design,bench --out build/signoff/ci-160
+step grade-flow make ci-flow GRADE=160
+step grade-function make grade-function
+
 # release 1.0 layout to GDS and the release 1.1 ECO on it, with the project's clock and scan checks on the
 # ECO's layout and sign-off's timing and frozen checks
 step layout make final
@@ -71,8 +80,13 @@ step scan-shift make scan-sim
 step timing-arborg_qpe-eco signoff_step "$logs/timing-arborg_qpe-eco" signoff/arborg_qpe_eco.toml \
   --only slack,electrical,clocks,parasitics,frozen --out build/signoff/ci-timing
 
+# the grade's outline and pins against the 140 MHz macro's
+step grade-pins bash tests/grade/run.sh pins build/arborg_qpe/final.def build/arborg_qpe_160/placed.def
+
 # constraints and taps before routing
 step early-arborg_qpe signoff_step "$logs/early-arborg_qpe" signoff/arborg_qpe.toml --early build/arborg_qpe/placed.def
+step early-arborg_qpe_160 signoff_step "$logs/early-arborg_qpe_160" signoff/arborg_qpe_160.toml \
+  --early build/arborg_qpe_160/placed.def
 step netlist-arborg_pair make pair-synth RELEASE=1.0
 step early-arborg_pair signoff_step "$logs/early-arborg_pair" signoff/arborg_pair.toml --early build/arborg_pair/synth.v
 step netlist-arborg_pair-eco make pair-synth
