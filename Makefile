@@ -135,7 +135,7 @@ ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.mk $(GRADE_ECO_FILES) flow/eco.tcl f
   $(ECO_REPAIR_TCL))
 FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 
-.PHONY: ci synth netlist floorplan place cts grt route eco final readme-picture equivalence check-floorplan ci-flow clean-flow signoff \
+.PHONY: ci synth netlist floorplan place cts grt route eco final readme-picture equivalence final-equivalence check-floorplan ci-flow clean-flow signoff \
   clock-report scan-sim
 
 # the README's test command: every check of a landing
@@ -323,6 +323,11 @@ scan-sim: final
 
 equivalence: place
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/placed.v,$(BUILD)/synth/stages)
+
+# the final netlist against the RTL, directly: it ends EQUIVALENT on the 160 MHz grade, whose repairs swap no
+# pins (on the 140 MHz macro's routed netlist it ends undecided; eco-equivalence goes through a copy)
+final-equivalence: final
+	$(call run_equivalence,$(BUILD)/final_equivalence,$(BUILD)/final.v,$(BUILD)/synth/stages)
 
 clean-flow:
 	rm -rf $(BUILD)

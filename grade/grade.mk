@@ -30,18 +30,20 @@ $(GRADE_SDC_DIR)/%_160.func.sdc: constraints/%.func.sdc scripts/grade_sdc.py
 	  --clk $(GRADE_CLK_NS) --aclk $(GRADE_ACLK_NS) --source-clk $(SOURCE_CLK_NS) --source-aclk $(SOURCE_ACLK_NS)
 	mv $@.part $@
 
-# The grade's placed netlist proved against release 1.1's RTL. The grade's layout is proved against the
-# grade's own RTL by sign-off's rtl and equiv checks; this proof shows in addition that the grade's RTL
-# patches keep release 1.1's function, bit for bit at every port and register.
+# The grade's netlist proved against release 1.1's RTL, the placed one by default and the final one with
+# GRADE_FUNCTION_NETLIST=build/arborg_qpe_160/final.v. The grade's layout is proved against the grade's own
+# RTL by sign-off's rtl and equiv checks and make final-equivalence; this proof shows in addition that the
+# grade's RTL patches keep release 1.1's function at every port and memory pin.
 GRADE_REFERENCE_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   designs/arborg_qpe_eco.json)
 
 .PHONY: grade-function grade-function-proof
 
 grade-function: eco-sources
-	$(MAKE) --no-print-directory grade-function-proof GRADE=160
+	$(MAKE) --no-print-directory grade-function-proof GRADE=160 GRADE_FUNCTION_NETLIST=$(GRADE_FUNCTION_NETLIST)
 
 grade-function-proof: RTL_FILES = $(GRADE_REFERENCE_FILES)
+GRADE_FUNCTION_NETLIST ?= $(GRADE_BUILD)/placed.v
 grade-function-proof: place
-	$(call run_equivalence,$(BUILD)/function_equivalence,$(BUILD)/placed.v,$(BUILD)/synth/stages)
+	$(call run_equivalence,$(BUILD)/function_equivalence,$(GRADE_FUNCTION_NETLIST),$(BUILD)/synth/stages)
 

@@ -93,9 +93,11 @@ run_product() {
       step eco-equivalence mk eco-equivalence
     fi
   else
-    # the grade to GDS from its own synthesis, and its placed netlist proved against its RTL
+    # the grade to GDS from its own synthesis, its final netlist proved against its RTL and against
+    # release 1.1's
     step layout mk final
-    step equivalence mk equivalence
+    step final-equivalence mk final-equivalence
+    step function mk grade-function GRADE_FUNCTION_NETLIST=build/arborg_qpe_160/final.v
   fi
   step views mk views
 
