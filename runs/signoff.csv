@@ -61,3 +61,22 @@ arborg_qpe-eco,setup_slack_ns,0.614408
 arborg_qpe-eco,synth_cells,33689
 arborg_qpe-eco,timed_endpoints,28116
 arborg_qpe-eco,wire_length_um,3.61171e+06
+arborg_qpe_160,bench_idle_end_ns,31800
+arborg_qpe_160,bench_idle_start_ns,550
+arborg_qpe_160,bench_iteration_cycles,34538
+arborg_qpe_160,bench_lanes,1
+arborg_qpe_160,cell_area_um2,695884
+arborg_qpe_160,core_area_um2,2.41965e+06
+arborg_qpe_160,die_area_um2,2.41965e+06
+arborg_qpe_160,excepted_endpoints,4134
+arborg_qpe_160,exceptions,8
+arborg_qpe_160,hold_slack_ns,0.005528
+arborg_qpe_160,iteration_cycle_margin,1462
+arborg_qpe_160,iterations_per_ms,4.63258
+arborg_qpe_160,max_delays_ns,46.25
+arborg_qpe_160,period_ns,6.25
+arborg_qpe_160,power_mw,49.2843
+arborg_qpe_160,setup_slack_ns,0.11974
+arborg_qpe_160,synth_cells,33743
+arborg_qpe_160,timed_endpoints,28106
+arborg_qpe_160,wire_length_um,3.59191e+06

@@ -49,7 +49,7 @@ run_product() {
   # the verdict line decides, and OPEN counts as a pass only because its misses stand in signoff/pending
   # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures.
   signoff_step() {
-    signoff run "$@" ${SIGNOFF_RECORD:+--record}
+    signoff run "$@" ${SIGNOFF_RECORD:+--record} ${signoff_cores:+-j $signoff_cores}
     local status=$?
     [ $status -eq 0 ] || return 1
   }
@@ -130,6 +130,10 @@ run_product() {
   echo "$grade MHz: $passed passed, $failed failed"
   echo "$passed $failed" > "$logs/$grade.tally"
 }
+
+# Two products side by side share the 15 cores: each sign-off run takes 7 of them.
+signoff_cores=""
+[ "$(echo $products | wc -w)" -gt 1 ] && signoff_cores=7
 
 rm -f "$logs"/*.tally
 for grade in $products; do
