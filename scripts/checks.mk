@@ -6,8 +6,10 @@ CHECK_SPEF ?=
 
 .PHONY: reset-check power-ratio exit-criteria
 
+# each grade into a folder of its own, so that both can run at once
 reset-check:
-	bash scripts/reset_check.sh $(CHECK_NETLIST)
+	RESET_CHECK_DIR=$(if $(filter 160,$(GRADE)),build/checks/reset_160,build/checks/reset) \
+	  bash scripts/reset_check.sh $(CHECK_NETLIST)
 
 # Each grade is simulated and timed at its own clock, into a folder of its own.
 POWER_DIR := $(if $(filter 160,$(GRADE)),build/checks/power_160,build/checks/power)
