@@ -30,7 +30,7 @@ def main():
     for source, target in args.lib:
         text = open(source).read()
         text = replace(text, rf"^(\s*library\s*\(\s*){cell}(\w*)(\s*\))", rf"\g<1>{args.name}\g<2>\g<3>", 1, source)
-        text = replace(text, rf"^(\s*cell\s*\(\s*){cell}(\s*\))", rf"\g<1>{args.name}\g<2>", 1, source)
+        text = replace(text, rf"^(\s*cell\s*\(\s*\"?){cell}(\"?\s*\))", rf"\g<1>{args.name}\g<2>", 1, source)
         open(target, "w").write(text)
     if args.lef:
         source, target = args.lef
