@@ -25,6 +25,19 @@ arborg_pair-eco,setup_slack_ns,0.015124
 arborg_pair-eco,synth_cells,2
 arborg_pair-eco,timed_endpoints,1196
 arborg_pair-eco,wire_length_um,23084.2
+arborg_pair_160,cell_area_um2,7371.91
+arborg_pair_160,core_area_um2,5.08088e+06
+arborg_pair_160,die_area_um2,5.11182e+06
+arborg_pair_160,excepted_endpoints,16
+arborg_pair_160,exceptions,10
+arborg_pair_160,hold_slack_ns,-1.90741
+arborg_pair_160,max_delays_ns,46.25
+arborg_pair_160,period_ns,6.25
+arborg_pair_160,power_mw,99.6988
+arborg_pair_160,setup_slack_ns,-1.0766
+arborg_pair_160,synth_cells,2
+arborg_pair_160,timed_endpoints,1196
+arborg_pair_160,wire_length_um,23081.6
 arborg_qpe,bench_idle_end_ns,36338.5
 arborg_qpe,bench_idle_start_ns,628.496
 arborg_qpe,bench_iteration_cycles,34538
