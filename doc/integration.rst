@@ -9,7 +9,8 @@ reads the result chain from the same end. The macro is 1,270.08 um wide and
 1,905.12 um high, in the R0 orientation only.
 
 Figures in these notes come from the layout of the release run (run record
-Release) unless a section names another run.
+Release) unless a section names another run; those of the 160 MHz grade come
+from the release run of 1.2 (run record The 160 MHz grade).
 
 Hand-off package
 ----------------
@@ -333,3 +334,57 @@ streams were not compared shape by shape.
 engine_id is a strap, so its new arcs to aclk matter only where the top
 times the strap as a signal. Sign-off of release 1.1 meets the AXI4-Lite port
 budget of 7.1 ns with the later requirement of s_axi_arvalid.
+
+The 160 MHz grade
+-----------------
+
+Release 1.2 adds a second grade of the engine, arborg_qpe at 160 MHz, whose
+package is built by ``make handoff GRADE=160`` into
+build/handoff/arborg_qpe_160; its manifest names release 1.2 and grade 160.
+The two grades have the same function, the same cell name, and the same
+outline, pins, pin order and offsets, supply straps and edge distances, so
+the chip places either grade in the same site with the same floorplan, and
+the sections above hold for both. What the chip top changes between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 140 MHz (release 1.1)
+     - 160 MHz (release 1.2)
+   * - clk, aclk periods
+     - 7.142 ns, 14.284 ns
+     - 6.25 ns, 12.5 ns
+   * - Liberty views
+     - build/handoff/arborg_qpe_eco/arborg_qpe_{slow,typ,fast}.lib
+     - build/handoff/arborg_qpe_160/arborg_qpe_{slow,typ,fast}.lib
+   * - Full-load power (sign-off, workload run, typical corner)
+     - 44.07 mW
+     - 49.28 mW
+   * - Idle standard-cell power (make power-ratio)
+     - 4.18 mW, 12.90% of 32.42 mW
+     - 4.72 mW, 13.09% of 36.04 mW
+   * - Clock insertion delay, skew, aclk after clk (make clock-report)
+     - 2.264 ns, 0.334 ns, +0.014 ns
+     - 2.402 ns, 0.289 ns, -0.007 ns
+   * - Port budgets
+     - chains 2.5 ns, AXI4-Lite and irq 7.1 ns
+     - the same absolute budgets
+
+The chain and AXI4-Lite budgets stay absolute at 160 MHz, since the abutting
+neighbour and the fabric are no faster. The reset bound of rst_n and
+aresetn is one clk period, 6.25 ns.
+
+Mixing the grades in one row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row that holds a 140 MHz engine runs at 140 MHz. ``make mixed-chain-timing``
+times the load and result chains of a pair with one engine of each grade, in
+both orders, by the two packages' Liberty views at the 140 MHz row clock,
+every mode and corner: every check passes. With the 140 MHz
+engine to the west and the 160 MHz engine to the east, the worst setup slack
+on the chains is +2.003 ns and the worst hold slack +0.674 ns; in the other
+order +2.463 ns and +0.588 ns (release run of 1.2). So the two grades may abut
+in one row, which then runs at 140 MHz; the pins, straps and edge distances
+are the same, so the seam is the one that the pairs of each grade check.

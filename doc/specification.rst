@@ -3,7 +3,9 @@ Arborg-QPE specification
 
 Arborg-QPE solves one box-constrained stagewise quadratic program per control
 period by dual Newton iterations. It is hardened as a macro for the IHP SG13G2
-process and runs at 140 MHz. A motion-control chip places four copies side by
+process and runs at 140 MHz; from release 1.2 a 160 MHz grade of the same
+function, outline and pins is built beside it (Clocks, resets and modes). A
+motion-control chip places four copies side by
 side, one per servo axis group, joined by a load chain and a result chain. The
 host loads each copy's problem over the load chain, the engine solves it, and
 the primal solution returns on the result chain.
@@ -746,6 +748,14 @@ between the two domains are timed as ordinary synchronous paths. The chip's
 clock branches to a macro may differ, so the constraints add 0.10 ns of
 inter-clock uncertainty in both directions between clk and aclk, and the chip
 must keep the two pins of each macro within 0.10 ns of each other.
+
+The 160 MHz grade runs clk at 6.25 ns and aclk at 12.5 ns, with the same
+uncertainties and the same absolute port budgets (chains 2.5 ns, AXI4-Lite
+and irq 7.1 ns), since the abutting neighbour and the fabric are no faster at
+this grade; the reset wires' bound is one clk period. At 160 MHz the bench's
+full-size iteration of 34,538 cycles fits 4.63 iterations into a 1 kHz
+control period, and the grade must fit at least 4.5. Its constraints are the
+140 MHz constraints with the periods and the reset bound replaced.
 
 Timing alone does not carry an event across, because one aclk cycle spans two
 clk cycles. An event from clk to aclk (the done event) is a pulse two clk

@@ -254,6 +254,43 @@ timer unless a record says otherwise.
      -
      - 0 at both levels
      - 696,929
+   * - 27-grade-160, runs 1 to 3 (160 MHz grade, outline sized from the netlist)
+     - uncommitted grade flow
+     - final
+     - -0.016, -0.033, +0.076
+     -
+     - +0.089, +0.074, +0.053 (fast)
+     -
+     -
+     - 
+   * - 27-grade-160, runs 4 to 8 (the 140 MHz outline)
+     - uncommitted grade flow; run 8 is 989ffcc
+     - final
+     - -0.062, -0.021, -0.409, +0.067, +0.088
+     -
+     - +0.081, +0.002, +0.025, -0.049, +0.002 (fast)
+     -
+     -
+     - 695,884 (run 8)
+   * - 27-grade-160, run 8
+     - 989ffcc, development tree
+     - sign-off of arborg_qpe_160: every check but record passed (no row yet in runs/signoff.csv)
+     - +0.120 (sign-off)
+     - 0
+     - +0.006 (sign-off)
+     -
+     - 0
+     - 695,884
+   * - 27-grade-160, release run of 1.2
+     - d409c36 (v1.2), clean checkout
+     - make signoff: both products; SIGNOFF PASS of arborg_qpe_160 and arborg_qpe-eco, SIGNOFF OPEN of both
+       pairs on their two 'tool:' rows
+     - +0.120 (160 MHz), +0.614 (140 MHz), sign-off
+     - 0
+     - +0.006 (160 MHz), +0.048 (140 MHz), sign-off
+     -
+     - 0 at both levels of both grades
+     - 695,884 (160 MHz), 696,929 (140 MHz)
 
 Clock figures by layout
 -----------------------
@@ -313,8 +350,17 @@ far the clock trees moved between layouts.
      - 2.264
      - 0.334
      - +0.014
+   * - 27-grade-160, runs 1 to 3 (160 MHz grade)
+     - 2.413 to 2.537
+     - 0.293 to 0.371
+     -
+   * - 27-grade-160, run 8 (989ffcc) and release run of 1.2 (d409c36)
+     - 2.402
+     - 0.289
+     - -0.007
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of each level. It is written by
 ``signoff run signoff/arborg_qpe.toml --record`` and ``signoff run signoff/arborg_pair.toml --record``,
-and of release 1.1's configurations arborg_qpe-eco and arborg_pair-eco in the same way, and sign-off's
+and of release 1.1's configurations arborg_qpe-eco and arborg_pair-eco and release 1.2's arborg_qpe_160
+and arborg_pair_160 in the same way, and sign-off's
 record check compares each later run against it.

@@ -4,8 +4,8 @@ Arborg-QPE is the dual Newton QP solver engine of a motion-control MPC
 processor. It solves one box-constrained stagewise quadratic program (up to 16
 stages, 8 states and 4 inputs) per control period in IEEE binary32, bit-exact
 against its C reference model. It is hardened as an arrayable IHP SG13G2 macro
-at 140 MHz, with one FMA lane, an iterative divide and square-root unit and
-seven 256x64 SRAMs. A chip places four copies side by side, joined by a load
+in two grades of one outline and pinout, 140 MHz and 160 MHz, with one FMA
+lane, an iterative divide and square-root unit and seven 256x64 SRAMs. A chip places four copies side by side, joined by a load
 chain and a result chain, with an AXI4-Lite slave for registers and a done
 interrupt.
 
@@ -14,9 +14,35 @@ interrupt.
 *arborg_qpe as routed (1,270.08 x 1,905.12 um), memories in green 2.88 um
 off the north, east and south edges, clock nets drawn over the cells. Drawn by
 make readme-picture. Full-size pictures of both levels are in doc/figures/,
-with release 1.1's ECO nets in arborg_qpe_eco_nets.png (make eco-picture).*
+with release 1.1's ECO nets in arborg_qpe_eco_nets.png (make eco-picture)
+and the 160 MHz grade in arborg_qpe_160.png (make readme-picture GRADE=160).*
 
-**Release 1.1** is commit 48d2d97, tagged v1.1. Its `make signoff` on a
+**Release 1.2** is commit d409c36, tagged v1.2. It adds the 160 MHz grade of
+the engine (arborg_qpe_160) beside the 140 MHz macro of release 1.1, which it
+keeps as it is. The grade has release 1.1's function, outline, pins, pin
+order and offsets, so that the chip can place either grade in the same site;
+it is laid out afresh from its own synthesis against clk at 6.25 ns and aclk
+at 12.5 ns, and fits 4.63 full iterations into a 1 kHz control period, against
+4.05 at 140 MHz. Its `make signoff` on a clean checkout of that commit passed
+39 of 39 steps in 44 min 10 s (both products side by side, then their
+chain timing abutted), with SIGNOFF PASS for arborg_qpe_160 and
+arborg_qpe-eco, SIGNOFF OPEN for arborg_pair_160 and arborg_pair-eco on their
+two 'tool:' rows alone, and 6 of 6 exit criteria from each package (run record The 160 MHz grade, section
+Release run of 1.2).
+
+What changed since 1.1: the grade's build (make GRADE=160) with its
+constraints written from the 140 MHz ones with the periods as the only
+difference, one RTL patch (grade/rtl_write_through.patch, which restructures
+the register files' write-through within its cycle, proved equal to release
+1.1's RTL), its flow settings (flow/config_160.mk: the 140 MHz outline, the
+core reset built as a balanced tree, the routed repairs' margins and a setup
+pass on the slow corner's wires), its sign-off configurations, hand-off
+package and checks, and `make signoff`, which now builds both products side
+by side. Nothing that builds release 1.0 or 1.1 changed in what it makes:
+the 1.0 final DEF still equals release 1.0's.
+
+**Release 1.1** is commit 48d2d97, tagged v1.1, and `make signoff RELEASE=1.1`
+rebuilds and signs off it alone from this commit. Its `make signoff` on a
 clean checkout of that commit passed all 20 steps in 71 min 42 s, with
 SIGNOFF PASS for arborg_qpe-eco, SIGNOFF OPEN for arborg_pair-eco on the two
 'tool:' rows alone, and 6 of 6 exit criteria (run record Engine-ID ECO,
@@ -27,7 +53,7 @@ swapped in the fabric. The change is a functional ECO on the 1.0 layout. The
 unchanged, so make rebuilds it bit for bit; the RTL and testbench changes
 are patches in eco/ that make applies to a copy, and the layout change adds
 six cells in free sites and routes the 22 nets that join them, with no 1.0
-cell, wire or clock net moved. `make signoff` rebuilds the 1.0 database,
+cell, wire or clock net moved. `make signoff RELEASE=1.1` rebuilds the 1.0 database,
 shows its final DEF equal to release 1.0's, makes the ECO and proves it
 equal to the patched RTL, and signs off the ECO's layout (arborg_qpe-eco)
 and the abutted pair (arborg_pair-eco).
@@ -45,17 +71,46 @@ case, and the one-hot phase copy now has an initial value (commits a23b225 and
 
 ## Targets and measured results
 
-Figures come from the release run of 1.1 on a clean checkout of commit
-48d2d97 (run record Engine-ID ECO), unless a row says otherwise. Where a figure of release 1.0 differs, it follows in
-brackets from the release run of 1.0 (run record Release). The run records
-are in runs/.
+Figures come from the release run of 1.2 on a clean checkout of commit
+d409c36 (run record The 160 MHz grade, section Release run of 1.2), one
+table for each grade, unless a row says otherwise. The 140 MHz figures are
+those of release 1.1's layout, which release 1.2 rebuilds unchanged. The run
+records are in runs/.
+
+### 160 MHz grade (arborg_qpe_160, release 1.2)
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| Full-size iteration, one trial, LANES = 1 | at most 36,000 cycles; at least 4.5 iterations per 1 ms at 160 MHz | 34,538 cycles, 4.63 iterations per ms | met (sign-off's goals) |
+| Function | release 1.1's, bit for bit | final netlist proved against release 1.1's RTL and the grade's own (make grade-function, make final-equivalence); locked testbench passes | met |
+| Size | about 32,000 cells, corrected to 34,000 | 33,743 cells after synthesis (sign-off's size check), 42,760 after layout without fill; 140 MHz: 33,689 and 42,452 | recorded |
+| Outline and pins | the 140 MHz macro's | 1,270.08 x 1,905.12 um (2.4197 mm2), pin section equal to release 1.0's | met (tests/grade/run.sh pins, sign-off goal die_area_um2) |
+| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 6.25 ns | +0.120 ns (sign-off; the flow's final report +0.088 ns) | met |
+| Hold slack, every corner | not negative | +0.006 ns | met |
+| Slew, capacitance and fanout limits | Liberty's | no pin over | met |
+| Chain and AXI4-Lite port budgets | 2.5 ns and 7.1 ns, absolute | met at sign-off (sdc and clocks pass) | met |
+| Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.402 ns | cap met, target missed by 2 ps |
+| Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.289 ns | met |
+| Mean arrival of aclk against clk | within 0.15 ns | aclk 0.007 ns earlier | met |
+| Idle standard-cell power | at most 15% of full load | 13.09% (4.719 against 36.039 mW at 6.25 ns, make power-ratio GRADE=160) | met |
+| Static IR drop, macro share | 2% | 0.076% VDD, 0.098% VSS, fed at the chip's strap crossings | met |
+| DRC and LVS | clean | clean at both levels, the abutted seam included (memories as the kit's black boxes) | met |
+| Scan shift, 8 chains at 25 MHz | every chain | 8 chains of 698 or 699 flops shift through the final netlist | met (make scan-sim GRADE=160) |
+| Liberty port timing against the macro's STA | within 100 ps | worst 33.9 ps at slow, 31.8 typical, 26.4 fast | met (make check-views GRADE=160) |
+| Two abutted instances | chain timing met | chains by the Liberty views: setup +1.729 ns, hold +0.686 ns, 0 cells; flat pair timing: setup +0.120 ns, hold +0.006 ns (make pair-chain-timing, make pair-timing GRADE=160); with one engine of each grade, at 140 MHz: setup +2.003 ns, hold +0.588 ns (make mixed-chain-timing) | met |
+| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_160: SIGNOFF PASS, 29 checks; arborg_pair_160: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows; lock not applicable in the clean checkout, which has no reference copy of the limits beside it | met for the macro, open for the pair (two 'tool:' rows) |
+
+### 140 MHz macro (arborg_qpe-eco, release 1.1, rebuilt in release 1.2)
+
+Where a figure of release 1.0 differs, it follows in brackets from the release
+run of 1.0 (run record Release).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Full-size iteration, one trial, LANES = 1 | at most 36,000 cycles | 34,538 cycles | met (testbench workload run) |
 | Size | about 32,000 cells, corrected to 34,000 | 33,689 cells after synthesis of the patched RTL, 42,452 after layout (1.0: 33,682 and 42,446) | recorded (run records Sizing and Engine-ID ECO) |
 | Outline | 1.5 aspect, 53% utilisation at the first floorplan, frozen at 1,270.08 x 1,905.12 um | 2.4197 mm2, 53.00% | met |
-| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative | +0.614 ns | met |
+| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 7.142 ns | +0.614 ns | met |
 | Hold slack, every corner | not negative | +0.048 ns | met |
 | Slew, capacitance and fanout limits | Liberty's | no pin over | met |
 | Chain and AXI4-Lite port budgets | 2.5 ns and 7.1 ns | met at sign-off (sdc and clocks pass) | met |
@@ -64,17 +119,38 @@ are in runs/.
 | Mean arrival of aclk against clk | within 0.15 ns | aclk 0.014 ns later (1.0: 0.013 ns) | met |
 | Idle standard-cell power | at most 15% of full load | 12.90% (4.181 against 32.422 mW, make power-ratio; 1.0: 12.89%) | met |
 | Static IR drop, macro share | 2% | 0.066% VDD, 0.076% VSS, fed at the chip's strap crossings | met |
-| Static IR drop, pair share | 1% | 0.085% VDD, 0.082% VSS, fed over the pair's TopMetal2 pins | met |
+| Static IR drop, pair share | 1% | 0.085% VDD, 0.082% VSS, fed over the pair's TopMetal2 pins (release run of 1.1) | met |
 | DRC and LVS | clean | clean at both levels, the abutted seam included (memories as the kit's black boxes) | met |
 | Liberty port timing against the macro's STA | within 100 ps | worst 14.7 ps at slow, 13.5 typical, 12.7 fast (1.0: 13.7, 12.4, 10.4) | met (make check-views) |
-| Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +2.429 ns, hold +0.692 ns, 0 cells (1.0: +2.431 ns setup); flat pair timing: setup +0.614 ns, hold +0.048 ns | met (make pair-chain-timing, make pair-timing) |
+| Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +2.429 ns, hold +0.692 ns, 0 cells (1.0: +2.431 ns setup); flat pair timing: setup +0.614 ns, hold +0.048 ns | met |
 | ECO changes against release 1.0 | as few as the change needs | 6 cells added, 0 removed, moved or resized, 22 nets routed, clock tree, pins and outline unchanged | met (sign-off's frozen and goals checks) |
-| Sign-off | SIGNOFF PASS at both levels | arborg_qpe-eco: SIGNOFF PASS, 30 checks; arborg_pair-eco: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows; the lock check reads not applicable in a clean checkout with no reference copy of the limits beside it, and passes at both levels where there is one (1.0: arborg_qpe 29 checks in the same clean checkout, without the frozen check) | met for the macro, open for the pair (two 'tool:' rows) |
+| Sign-off | SIGNOFF PASS at both levels | arborg_qpe-eco: SIGNOFF PASS, 30 checks; arborg_pair-eco: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows; lock not applicable in the clean checkout (1.0: arborg_qpe 29 checks, without the frozen check) | met for the macro, open for the pair (two 'tool:' rows) |
+
+### Compare points that rest on random cycles
+
+Sign-off's rtl check compares each signed-off final netlist with its RTL
+point by point. Where it cannot decide a point, the point rests on 64 random
+runs of 20,000 cycles, and the check says so; its folder's points.txt lists
+them. In each layout they are registers of the lane's 24 x 24 product
+(s1_product, 44), the address generator's read_word_of (39) and issue_tag
+(10), and the sequencer's instruction bundle and loop counters.
+
+| Layout | Points on random cycles | Run | What proves them |
+|---|---|---|---|
+| arborg_qpe_160 (release 1.2) | 127 of 18,911 | release run of 1.2 | make final-equivalence proves the same final netlist against the grade's RTL, and make grade-function against release 1.1's, both EQUIVALENT with registers free: the points' effect at every port and memory pin, not each point as the check states it |
+| arborg_qpe-eco (release 1.1) | 129 of 18,911 | release runs of 1.1 and 1.2 | make eco-equivalence proves the final netlist against the patched RTL by way of a copy with three pin swaps put back (the copy against the RTL with registers free): the same, through the copy |
+| arborg_qpe (release 1.0) | 128 of 18,911 | signoff run --only rtl on the 1.0 database rebuilt from d409c36 (final DEF equal to release 1.0's) | no proof of the final netlist against the RTL: sign-off's equiv check proves it against the synthesized netlist point by point, and make equivalence proves the placed netlist against the RTL; an eqcheck run on the routed netlist ended undecided |
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.2's 160 MHz grade (run record The 160 MHz grade): its
+  constraints written from the 140 MHz ones (make grade-sdc), its sources
+  with one RTL patch proved equal to release 1.1's function, its layout in the
+  140 MHz outline and pins with the core reset built as a balanced tree,
+  sign-off of the grade and its pair, its hand-off package, and the chain
+  timing of the two grades abutted in one row (make mixed-chain-timing).
 - The specification, the interface manual, the design review and the
   integration notes (doc/), the last of which is the chip team's reference
   for the hand-off package, abutment and edge rules, clocks, resets, power
@@ -136,7 +212,14 @@ Open:
   were not examined, since both control bars are met. Their proofs stayed
   undecided. No mutant of either draw lies in the logic that release 1.1
   changed.
-- The equivalence tool proves the routed netlist only by way of a copy in which three
+- The 160 MHz grade's mutant checks, on the grade's RTL in the release run of
+  1.2, meet their bars with the same counts and survivors as release 1.1's
+  (macro 30 of 30 and 16 of 20, survivors 94, 95, 104 and 111 of the control
+  draw; pair 26 of 30 and 17 of 20). No mutant of either draw lies in the
+  write-through that the grade's RTL patch changes; its test is the locked
+  testbench, and its function is proved equal to release 1.1's
+  (make grade-function).
+- The equivalence tool proves release 1.1's routed netlist only by way of a copy in which three
   input pin swaps of the routed timing repair are put back (tools/README.rst);
   run directly on the routed netlist, of either release, it ends undecided.
 - The 1.0 and 1.1 streams were not compared shape by shape; their
@@ -144,8 +227,19 @@ Open:
 - Comment findings in the flow scripts that build the 1.0 database
   (flow/eco.tcl, flow/eco.mk, flow/tapcell.tcl, flow/floorplan.tcl) are not
   applied, so that those scripts stay as the released database was built.
-- The core reset's recovery paths from u_core_reset.stage2 run through a long
-  chain of repair buffers, and their slack moves most between layouts.
+- In the 140 MHz layout of releases 1.0 and 1.1 the core reset's recovery
+  paths from u_core_reset.stage2 run through a long chain of repair buffers,
+  and their slack moves most between layouts; the 160 MHz grade builds that
+  net as a balanced tree (worst recovery +1.09 ns at 6.25 ns).
+- The 160 MHz grade's fast-corner hold margin is thin: +0.006 ns at sign-off.
+  A hold pass in its ECO stage, tried once, left a memory input 0.049 ns
+  short once routed, and was taken out (run record The 160 MHz grade).
+- The 160 MHz grade's clock insertion delay, 2.402 ns, misses the 2.4 ns
+  target by 2 ps, within the 2.7 ns cap.
+- The pair's two 'tool:' rows hold at 160 MHz too: its slack check reads
+  setup -1.077 ns (scan_out in func) and hold -1.907 ns at slow, short by the
+  engines' mean clock arrival as at 140 MHz; the flat pair timing and the chain
+  timing by the Liberty views pass at every corner.
 - The north and south edges are not abutted in any checked layout. The
   integration notes give the distances a neighbour must respect there.
 
@@ -158,23 +252,32 @@ The test command is
 which runs the model checks, the unit testbenches, the sign-off testbench
 and mutant runs of both levels on the 1.0 RTL and on the patched RTL of
 release 1.1, the flow through global placement of arborg_qpe with its
-floorplan check, equivalence, the 1.0 layout to GDS and the ECO on it, with
+floorplan check, equivalence, the 160 MHz grade's constraint writer,
+testbench, synthesis and placement with its floorplan, outline and pin checks,
+its proof against release 1.1's RTL and its early sign-off, the 1.0 layout to GDS and the ECO on it, with
 the floorplan check, clock report, IR feed-point check and scan shift test on
 the ECO's layout and sign-off's slack, electrical, clocks, parasitics and
 frozen checks, and the early sign-off of both levels. `.ci/run` installs what
 it needs and calls it.
 
-`make signoff` rebuilds every level of release 1.1 to GDS: the 1.0 database,
-checked against release 1.0's final DEF, then the ECO on it and its proof
-against the patched RTL. It runs the sign-off command, builds the hand-off
-package and runs the project's own checks and the exit criteria. `make
-signoff RELEASE=1.0` does the same for release 1.0 alone, and every target
-below takes RELEASE=1.0 to work on the 1.0 layout, package and pair.
+`make signoff` rebuilds every product of release 1.2 to GDS, the two side
+by side: the 140 MHz macro of release 1.1 (the 1.0 database, checked against
+release 1.0's final DEF, then the ECO on it and its proof against the patched
+RTL) and the 160 MHz grade (its synthesis, layout and the proofs of its final
+netlist). For each it runs the sign-off command of the macro and the pair,
+builds the hand-off package and runs the project's own checks and the exit
+criteria, and then times the two grades abutted in one row. Each product
+alone: `make signoff GRADE=160` for the 160 MHz grade, `make signoff
+RELEASE=1.1` for release 1.1 and `make signoff RELEASE=1.0` for release 1.0,
+each from this commit; `git checkout v1.0` or `v1.1` and `make signoff`
+rebuild a release from its tag. Every target below takes GRADE=160 to work on
+the grade's layout, package and pair, or RELEASE=1.0 for release 1.0's.
 `SIGNOFF_RECORD=1 make signoff` also renews runs/signoff.csv after a change
 that moves the main figures. Stage targets: `make synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `eco`, `final`, `eco-sources`, `eco-layout`,
-`eco-synth`, `views`, `handoff`, `pair-synth` and `pair-layout`; check
-targets: `check-floorplan`, `equivalence`, `eco-equivalence`, `clock-report`,
+`eco-synth`, `grade-sources`, `grade-sdc`, `views`, `handoff`, `pair-synth` and `pair-layout`; check
+targets: `check-floorplan`, `equivalence`, `final-equivalence`, `grade-function`,
+`mixed-chain-timing`, `eco-equivalence`, `clock-report`,
 `ir-sources`, `scan-sim`, `reset-check`, `power-ratio`, `check-views`,
 `view-diff`, `pair-timing`, `pair-chain-timing`, `edge-report`,
 `antenna-strict` (about 20 minutes, not part of `make signoff`) and
@@ -206,6 +309,7 @@ Required tools:
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, power grid, scan, placement and ECO layout scripts |
 | eco/ | release 1.1's RTL and testbench patches and the make rules of its ECO |
+| grade/ | the 160 MHz grade's RTL patch and make rules |
 | tools/ | everything that names a tool |
 | designs/, signoff/ | design descriptions and sign-off configurations with the locked limits |
 | scripts/ | CI driver and the project's own checks |
