@@ -45,8 +45,24 @@ estimate_parasitics -placement
 
 # unconstrained paths
 sta::with_output_to_variable gaps {
-  check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops \
-    -generated_clocks
+  check_setup -verbose -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks
+}
+
+# A register whose clock pin is tied, as a spare flop's is, has no clock and needs none.
+sta::with_output_to_variable unclocked { check_setup -verbose -no_clock }
+set tied 0
+foreach line [split $unclocked "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  if {[sta::pin_sim_logic_value [get_pins $name]] in {0 1}} {
+    incr tied
+  } else {
+    append gaps "unclocked register pin $name\n"
+  }
+}
+if {$tied} {
+  puts "constraints: $tied register clock pins tied to a constant"
 }
 if {[string trim $gaps] ne ""} {
   puts $gaps

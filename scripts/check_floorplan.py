@@ -282,7 +282,11 @@ def main():
         passed(f"routing layers {low} to {high}, nothing on TopMetal2")
 
     # scan
-    plain = [name for name, (master, _) in placed.components.items() if re.match(r"sg13g2_df", master)]
+    # spare flops join no chain
+    plain = [name for name, (master, _) in placed.components.items()
+             if re.match(r"sg13g2_df", master) and not name.startswith("spare_")]
+    spares = sum(1 for name, (master, _) in placed.components.items()
+                 if re.match(r"sg13g2_df", master) and name.startswith("spare_"))
     scan = sum(1 for master, _ in placed.components.values() if re.match(r"sg13g2_sdf", master))
     reported = re.search(r"scan flops (\d+)", scan_text)
     if plain:
@@ -290,7 +294,7 @@ def main():
     elif not reported or int(reported.group(1)) != scan or scan == 0:
         fail(f"{scan} scan flops placed, the replacement reported {reported.group(1) if reported else 'none'}")
     else:
-        passed(f"{scan} scan flops, no plain flip-flop")
+        passed(f"{scan} scan flops, no plain flip-flop" + (f" but {spares} spares" if spares else ""))
 
     print(f"{len(failures)} failed" if failures else "floorplan checks passed")
     return 1 if failures else 0
