@@ -13,6 +13,12 @@ GRADE_SDC_DIR := build/constraints
 GRADE_SDC := $(GRADE_SDC_DIR)/arborg_qpe_160.func.sdc
 GRADE_PAIR_SDC := $(GRADE_SDC_DIR)/arborg_pair_160.func.sdc
 GRADE_BUILD := build/arborg_qpe_160
+L2_BUILD := build/arborg_qpe_l2
+# the derivative's own flow files, which key its stages besides the shared ones
+L2_FLOW_FILES := flow/outline_l2.tcl
+L2_PLACE_FILES := flow/spares.mk flow/spare_cells.tcl
+L2_ECO_FILES := flow/eco_l2.mk tools/hooks/eco_repair.tcl
+L2_ROUTE_FILES := flow/route_l2.mk
 # the flow's configuration and the scripts of the grade's own, which key its stages besides the shared ones
 FLOW_CONFIG := flow/config.mk
 GRADE_FLOW_FILES :=
@@ -30,8 +36,20 @@ GRADE_FLOW_FILES := flow/config_160.mk flow/outline_160.tcl
 GRADE_PLACE_FILES := flow/reset_tree.tcl
 GRADE_ECO_FILES := flow/eco_160.mk tools/hooks/eco_repair.tcl
 GRADE_ROUTE_FILES := flow/route_160.mk
+else ifeq ($(GRADE),l2)
+# GRADE=l2 selects the two-lane derivative (release 1.3): the release 1.1 function with LANES = 2, at
+# 140 MHz against the 140 MHz macro's constraints, in an outline of its own and with spare cells. Its
+# layout runs at 8 threads, as the grade's does.
+override NUM_CORES := 8
+DESIGN_JSON ?= designs/arborg_qpe_l2.json
+BUILD ?= $(L2_BUILD)
+FLOW_CONFIG := flow/config_l2.mk
+GRADE_FLOW_FILES := flow/config_l2.mk $(L2_FLOW_FILES)
+GRADE_PLACE_FILES := flow/reset_tree.tcl $(L2_PLACE_FILES)
+GRADE_ECO_FILES := $(L2_ECO_FILES)
+GRADE_ROUTE_FILES := $(L2_ROUTE_FILES)
 else ifneq ($(GRADE),140)
-$(error GRADE is 140 or 160)
+$(error GRADE is 140, 160 or l2)
 endif
 
 DESIGN_JSON ?= designs/$(DESIGN).json
@@ -55,13 +73,28 @@ STAMPS := $(BUILD)/stamps
 # Release 1.1 is the release 1.0 database with the engine-ID ECO (eco/). Both stay buildable: RELEASE=1.0
 # takes the views, the sign-off, the hand-off package and the pair from the 1.0 database alone. Release 1.2
 # adds the 160 MHz grade (GRADE=160); its 140 MHz macro is release 1.1's.
-RELEASE ?= 1.2
+RELEASE ?= $(if $(filter l2,$(GRADE)),1.3,1.2)
 ECO_BUILD := build/arborg_qpe_eco
 QPE_FUNC_SDC := constraints/arborg_qpe.func.sdc
 PAIR_FUNC_SDC := constraints/arborg_pair.func.sdc
-ifeq ($(GRADE),160)
-ifneq ($(RELEASE),1.2)
-$(error the 160 MHz grade belongs to release 1.2)
+ifeq ($(GRADE),l2)
+ifneq ($(RELEASE),1.3)
+$(error the two-lane derivative belongs to release 1.3)
+endif
+PACKAGE_RELEASE := 1.3
+QPE_BUILD := $(L2_BUILD)
+QPE_CONFIG := signoff/arborg_qpe_l2.toml
+QPE_NAME := arborg_qpe_l2
+QPE_SIGNOFF := build/signoff/$(QPE_NAME)
+HANDOFF := build/handoff/arborg_qpe_l2
+PAIR_BUILD := build/arborg_pair_l2
+PAIR_DESIGN_JSON := designs/arborg_pair_l2.json
+PAIR_CONFIG := signoff/arborg_pair_l2.toml
+PAIR_NAME := arborg_pair_l2
+PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
+else ifeq ($(GRADE),160)
+ifeq ($(filter 1.2 1.3,$(RELEASE)),)
+$(error the 160 MHz grade belongs to releases 1.2 and 1.3)
 endif
 PACKAGE_RELEASE := 1.2
 QPE_BUILD := $(GRADE_BUILD)
@@ -88,7 +121,7 @@ PAIR_DESIGN_JSON := designs/arborg_pair.json
 PAIR_CONFIG := signoff/arborg_pair.toml
 PAIR_NAME := arborg_pair
 PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
-else ifneq ($(filter 1.1 1.2,$(RELEASE)),)
+else ifneq ($(filter 1.1 1.2 1.3,$(RELEASE)),)
 PACKAGE_RELEASE := 1.1
 QPE_BUILD := $(ECO_BUILD)
 QPE_CONFIG := signoff/arborg_qpe_eco.toml
@@ -101,7 +134,7 @@ PAIR_CONFIG := signoff/arborg_pair_eco.toml
 PAIR_NAME := arborg_pair-eco
 PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
 endif
 
 include tools/tools.mk
@@ -113,11 +146,14 @@ include $(filter %.mk,$(GRADE_ECO_FILES))
 # changed file reruns its own stage and those after it, whatever the file dates say.
 key = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
 include grade/grade.mk
+include l2/l2.mk
 # The grade's sources and constraints are written into build/ by make, so its synthesis is keyed on what
 # they are written from.
 ifeq ($(GRADE),160)
 SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES) $(GRADE_CLK_NS) $(GRADE_ACLK_NS),$(GRADE_PATCHES) $(GRADE_SOURCE_FILES) \
   constraints/arborg_qpe.func.sdc scripts/grade_sdc.py $(SYNTH_INPUTS))
+else ifeq ($(GRADE),l2)
+SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES),$(L2_PATCHES) $(L2_SOURCE_FILES) $(SDC) $(SYNTH_INPUTS))
 else
 SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES),$(RTL_FILES) $(SDC) $(SYNTH_INPUTS))
 endif
@@ -163,7 +199,8 @@ ci-flow:
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/placed.def
 
 # synthesis
-$(STAMPS)/synth-$(SYNTH_KEY): | $(if $(filter 160,$(GRADE)),$(GRADE_SRC)/key-$(GRADE_SOURCE_KEY) $(GRADE_SDC))
+$(STAMPS)/synth-$(SYNTH_KEY): | $(if $(filter 160,$(GRADE)),$(GRADE_SRC)/key-$(GRADE_SOURCE_KEY) $(GRADE_SDC)) \
+  $(if $(filter l2,$(GRADE)),$(L2_SRC)/key-$(L2_SOURCE_KEY))
 	rm -f $(STAMPS)/synth-*
 	$(call run_synth,$(BUILD)/synth)
 	cp $(BUILD)/synth/synth.v $(BUILD)/synth.v
@@ -207,6 +244,7 @@ $(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/pdn-$(PDN_KEY)
 	  do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(ORFS_REPORTS)/scan_stitch.rpt $(BUILD)/scan_stitch.rpt
 	$(if $(GRADE_PLACE_FILES),cp $(ORFS_REPORTS)/reset_tree.rpt $(BUILD)/reset_tree.rpt && cat $(BUILD)/reset_tree.rpt)
+	$(if $(filter l2,$(GRADE)),cp $(ORFS_REPORTS)/spare_cells.rpt $(BUILD)/spare_cells.rpt && head -1 $(BUILD)/spare_cells.rpt)
 	touch $@
 
 $(STAMPS)/place-check-$(PLACE_CHECK_KEY): $(STAMPS)/place-$(PLACE_KEY)

@@ -7,6 +7,7 @@ import sys
 import zlib
 
 UNITS = [
+    ("u_core.u_lane[1]", (255, 150, 120)),
     ("u_core.u_lane", (230, 60, 50)),
     ("u_core.u_divsqrt", (250, 170, 30)),
     ("u_core.u_clip", (240, 230, 60)),

@@ -1,0 +1,89 @@
+{
+  "top": "arborg_qpe",
+  "files": [
+    "build/l2/src/rtl/qpe_core_pkg.sv",
+    "build/l2/src/rtl/qpe_clock_gate.sv",
+    "build/l2/src/rtl/qpe_sync.sv",
+    "build/l2/src/rtl/qpe_sram_256x64.sv",
+    "build/l2/src/rtl/qpe_fma_lane.sv",
+    "build/l2/src/rtl/qpe_divsqrt.sv",
+    "build/l2/src/rtl/qpe_clip.sv",
+    "build/l2/src/rtl/qpe_operand_net.sv",
+    "build/l2/src/rtl/qpe_address_gen.sv",
+    "build/l2/src/rtl/qpe_sequencer.sv",
+    "build/l2/src/rtl/qpe_core.sv",
+    "build/l2/src/rtl/qpe_axi_slave.sv",
+    "build/l2/src/rtl/qpe_regs.sv",
+    "build/l2/src/rtl/qpe_load_chain.sv",
+    "build/l2/src/rtl/qpe_result_chain.sv",
+    "build/l2/src/rtl/arborg_qpe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "aclk",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "arborg_qpe_tb",
+    "files": [
+      "build/l2/src/tb/arborg_tb_pkg.sv",
+      "build/l2/src/tb/arborg_qpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=cases",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=chains",
+      "+test=abort",
+      "+test=irq",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/qpe_model.c",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config_l2.mk",
+    "sdc": [
+      "constraints/arborg_qpe.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "iteration_cycle_margin",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
