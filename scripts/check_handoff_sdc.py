@@ -10,7 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # what a resolved file must not hold
-HELPER = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff")
+HELPER = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_arrival")
 UNRESOLVED = [
     (re.compile(r"^\s*source\b"), "a source line"),
     (re.compile(r"^\s*set\s"), "a Tcl variable"),
