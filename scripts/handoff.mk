@@ -21,6 +21,9 @@ HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/arborg_qpe_$(corner
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/arborg_qpe.$(mode).sdc)
 HANDOFF_FILES := $(HANDOFF)/arborg_qpe.gds $(HANDOFF)/arborg_qpe.lef $(HANDOFF)/arborg_qpe.pins $(HANDOFF_LIBS) \
   $(HANDOFF)/arborg_qpe.v $(HANDOFF)/arborg_qpe.pg.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+# the derivative's spare cells by kind, name and location
+HANDOFF_SPARES := $(if $(filter l2,$(GRADE)),$(HANDOFF)/arborg_qpe.spares.txt)
+HANDOFF_FILES += $(HANDOFF_SPARES)
 
 .PHONY: handoff
 
@@ -34,7 +37,13 @@ handoff: $(HANDOFF_FILES)
 	  $(foreach corner,$(VIEW_CORNERS), \
 	    --signoff-copy arborg_qpe_$(corner).spef=$(QPE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
 	  --written arborg_qpe.v=$(QPE_FINAL_ODB) --written arborg_qpe.pg.v=$(QPE_FINAL_ODB) \
-	  $(foreach mode,$(HANDOFF_MODES),--written arborg_qpe.$(mode).sdc=$(QPE_SDC_$(mode)))
+	  $(foreach mode,$(HANDOFF_MODES),--written arborg_qpe.$(mode).sdc=$(QPE_SDC_$(mode))) \
+	  $(if $(HANDOFF_SPARES),--written arborg_qpe.spares.txt=$(QPE_BUILD)/final.def)
+
+$(HANDOFF)/arborg_qpe.spares.txt: $(QPE_BUILD)/final.def scripts/spare_cells.py
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/spare_cells.py $< --lef $(STDCELL_LEF) > $@.part || { tail -20 $@.part; rm -f $@.part; exit 1; }
+	mv $@.part $@
 
 # stream, abstract, pin order and Liberty, as built
 $(HANDOFF)/arborg_qpe.gds: $(QPE_FINAL_GDS)

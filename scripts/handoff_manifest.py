@@ -46,7 +46,8 @@ def main():
     parser = argparse.ArgumentParser(description="check the hand-off package against its sign-off run and list it")
     parser.add_argument("--package", required=True)
     parser.add_argument("--release", required=True, help="the release that the package belongs to")
-    parser.add_argument("--grade", required=True, choices=["140", "160"], help="the engine's speed grade in MHz")
+    parser.add_argument("--grade", required=True, choices=["140", "160", "l2"],
+                        help="the engine's speed grade in MHz, or l2 for the two-lane derivative at 140 MHz")
     parser.add_argument("--report", required=True, help="the engine's report.json")
     parser.add_argument("--config", required=True, help="the engine's sign-off configuration")
     parser.add_argument("--parasitics", required=True, help="folder of sign-off's extraction")
@@ -129,7 +130,7 @@ def main():
     manifest = {
         "design": report.get("top"),
         "release": arguments.release,
-        "grade_mhz": int(arguments.grade),
+        "grade_mhz": 140 if arguments.grade == "l2" else int(arguments.grade),
         "commit": commit + ("-dirty" if changes else ""),
         "changed_files": [line[3:] for line in changes],
         "signoff": {
@@ -142,10 +143,14 @@ def main():
         },
         "files": files,
     }
+    if arguments.grade == "l2":
+        manifest = {**dict(list(manifest.items())[:3]), "product": "two-lane derivative", "lanes": 2,
+                    **dict(list(manifest.items())[3:])}
     partial.write_text(json.dumps(manifest, indent=2) + "\n")
     partial.replace(target)
 
-    print(f"{target}: release {arguments.release}, {arguments.grade} MHz grade, {len(files)} files, commit {manifest['commit']}, "
+    product = "the two-lane derivative at 140 MHz" if arguments.grade == "l2" else f"{arguments.grade} MHz grade"
+    print(f"{target}: release {arguments.release}, {product}, {len(files)} files, commit {manifest['commit']}, "
           f"sign-off {report['verdict']} of {report.get('name')} at {manifest['signoff']['time']}")
     for entry in files:
         print(f"  {entry['sha256'][:16]}  {entry['bytes']:>10}  {entry['name']}  ({entry['origin']})")
