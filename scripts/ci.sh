@@ -44,6 +44,7 @@ step unit-fma bash tests/unit/fma/run.sh
 step unit-divsqrt bash tests/unit/divsqrt/run.sh
 step unit-interfaces bash tests/unit/interfaces/run.sh all elaborate
 step unit-core bash tests/unit/core/run.sh verilator 1
+step unit-core-lanes2 bash tests/unit/core/run.sh verilator 2
 
 # testbench on the RTL, both levels
 step signoff-arborg_qpe signoff_step "$logs/signoff-arborg_qpe" signoff/arborg_qpe.toml --only lock,design,bench,mutants,coverage
@@ -69,6 +70,15 @@ step signoff-arborg_qpe_160 signoff_step "$logs/signoff-arborg_qpe_160" signoff/
 step grade-flow make ci-flow GRADE=160
 step grade-function make grade-function
 
+# the two-lane derivative: its sources, the locked testbench with coverage and mutants on its RTL, its
+# synthesis and placement with the floorplan check, the spare cells' list test and the sign-off SDC check
+step l2-sources make l2-sources GRADE=l2
+step signoff-arborg_qpe_l2 signoff_step "$logs/signoff-arborg_qpe_l2" signoff/arborg_qpe_l2.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci-l2
+step l2-flow make ci-flow GRADE=l2
+step spare-list-check sh tests/spares/run.sh
+step handoff-sdc-check sh tests/handoff/run.sh
+
 # release 1.0 layout to GDS and the release 1.1 ECO on it, with the project's clock and scan checks on the
 # ECO's layout and sign-off's timing and frozen checks
 step layout make final
@@ -87,11 +97,16 @@ step grade-pins bash tests/grade/run.sh pins build/arborg_qpe/final.def build/ar
 step early-arborg_qpe signoff_step "$logs/early-arborg_qpe" signoff/arborg_qpe.toml --early build/arborg_qpe/placed.def
 step early-arborg_qpe_160 signoff_step "$logs/early-arborg_qpe_160" signoff/arborg_qpe_160.toml \
   --early build/arborg_qpe_160/placed.def
+step early-arborg_qpe_l2 signoff_step "$logs/early-arborg_qpe_l2" signoff/arborg_qpe_l2.toml \
+  --early build/arborg_qpe_l2/placed.def
 step netlist-arborg_pair make pair-synth RELEASE=1.0
 step early-arborg_pair signoff_step "$logs/early-arborg_pair" signoff/arborg_pair.toml --early build/arborg_pair/synth.v
 step netlist-arborg_pair-eco make pair-synth
 step early-arborg_pair-eco signoff_step "$logs/early-arborg_pair-eco" signoff/arborg_pair_eco.toml \
   --early build/arborg_pair_eco/synth.v
+step netlist-arborg_pair_l2 make pair-synth GRADE=l2
+step early-arborg_pair_l2 signoff_step "$logs/early-arborg_pair_l2" signoff/arborg_pair_l2.toml \
+  --early build/arborg_pair_l2/synth.v
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -7,18 +7,20 @@ logs=build/signoff-run
 mkdir -p "$logs"
 
 # Release 1.1 is the release 1.0 database with the engine-ID ECO; RELEASE=1.0 signs off that database alone.
-# Release 1.2 is release 1.1's 140 MHz macro and the 160 MHz grade, PRODUCTS="140 160"; each runs its own
-# sequence of steps, and the two run side by side.
-export RELEASE=${RELEASE:-1.2}
+# Release 1.2 is release 1.1's 140 MHz macro and the 160 MHz grade, PRODUCTS="140 160", and release 1.3
+# adds the two-lane derivative, PRODUCTS="140 160 l2". Each product runs its own sequence of steps, and
+# the products run side by side.
+export RELEASE=${RELEASE:-1.3}
 case $RELEASE in
   1.0 | 1.1) products=140 ;;
   1.2) products=${PRODUCTS:-140 160} ;;
+  1.3) products=${PRODUCTS:-140 160 l2} ;;
   *)
-    echo "RELEASE is 1.0, 1.1 or 1.2, not $RELEASE"
+    echo "RELEASE is 1.0, 1.1, 1.2 or 1.3, not $RELEASE"
     exit 1
     ;;
 esac
-echo "release $RELEASE, products: $products MHz"
+echo "release $RELEASE, products: $products"
 
 # One product's steps. Each step's log is build/signoff-run/[160-]NAME.log, and the product's tally goes
 # to build/signoff-run/PRODUCT.tally.
@@ -29,7 +31,7 @@ run_product() {
   local failed=0
   local failures=()
   local qpe qpe_config pair_config
-  [ "$grade" = 160 ] && prefix="160-"
+  [ "$grade" != 140 ] && prefix="$grade-"
 
   step() {
     local name=$prefix$1
@@ -64,18 +66,23 @@ run_product() {
       qpe_config=signoff/arborg_qpe.toml
       pair_config=signoff/arborg_pair.toml
       ;;
-    1.1/140 | 1.2/140)
+    1.1/140 | 1.2/140 | 1.3/140)
       qpe=build/arborg_qpe_eco
       qpe_config=signoff/arborg_qpe_eco.toml
       pair_config=signoff/arborg_pair_eco.toml
       ;;
-    1.2/160)
+    1.3/l2)
+      qpe=build/arborg_qpe_l2
+      qpe_config=signoff/arborg_qpe_l2.toml
+      pair_config=signoff/arborg_pair_l2.toml
+      ;;
+    1.2/160 | 1.3/160)
       qpe=build/arborg_qpe_160
       qpe_config=signoff/arborg_qpe_160.toml
       pair_config=signoff/arborg_pair_160.toml
       ;;
     *)
-      echo "no $grade MHz product in release $RELEASE"
+      echo "no product $grade in release $RELEASE"
       return 1
       ;;
   esac
@@ -92,12 +99,18 @@ run_product() {
       step eco mk eco-layout build/arborg_qpe_eco/final.gds eco-synth
       step eco-equivalence mk eco-equivalence
     fi
-  else
+  elif [ "$grade" = 160 ]; then
     # the grade to GDS from its own synthesis, its final netlist proved against its RTL and against
     # release 1.1's
     step layout mk final
     step final-equivalence mk final-equivalence
     step function mk grade-function GRADE_FUNCTION_NETLIST=build/arborg_qpe_160/final.v
+  else
+    # the derivative to GDS from its own synthesis, its final netlist proved against its RTL, and its
+    # spare cells listed and checked
+    step layout mk final
+    step final-equivalence mk final-equivalence
+    step spare-cells mk spare-cells
   fi
   step views mk views
 
@@ -125,15 +138,18 @@ run_product() {
   step exit-criteria mk exit-criteria
 
   if [ $failed -gt 0 ]; then
-    echo "$grade MHz: failed steps: ${failures[*]}"
+    echo "$grade: failed steps: ${failures[*]}"
   fi
-  echo "$grade MHz: $passed passed, $failed failed"
+  echo "$grade: $passed passed, $failed failed"
   echo "$passed $failed" > "$logs/$grade.tally"
 }
 
-# Two products side by side share the 15 cores: each sign-off run takes 7 of them.
+# Products side by side share the 15 cores: each sign-off run takes 7 of them when two run, 5 when three.
 signoff_cores=""
-[ "$(echo $products | wc -w)" -gt 1 ] && signoff_cores=7
+case $(echo $products | wc -w) in
+  2) signoff_cores=7 ;;
+  3) signoff_cores=5 ;;
+esac
 
 rm -f "$logs"/*.tally
 for grade in $products; do
@@ -144,7 +160,7 @@ wait
 # where both grades are built, their chain timing when they abut in one row
 total_failed=0
 total_passed=0
-if [ "$RELEASE" = 1.2 ] && [ "$products" = "140 160" ]; then
+if [ "$RELEASE" != 1.0 ] && [ "$RELEASE" != 1.1 ] && [[ " $products " == *" 140 "* ]] && [[ " $products " == *" 160 "* ]]; then
   start=$SECONDS
   if make mixed-chain-timing > "$logs/mixed-chain-timing.log" 2>&1; then
     total_passed=1
@@ -158,7 +174,7 @@ fi
 
 for grade in $products; do
   if [ ! -f "$logs/$grade.tally" ]; then
-    echo "$grade MHz: no tally, the sequence did not end"
+    echo "$grade: no tally, the sequence did not end"
     total_failed=$((total_failed + 1))
     continue
   fi
