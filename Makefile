@@ -327,7 +327,7 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	touch $@
 
 # the README's picture, a few hundred pixels wide
-README_PICTURE := doc/figures/$(if $(filter 160,$(GRADE)),arborg_qpe_160,arborg_qpe).png
+README_PICTURE := doc/figures/$(if $(filter 160,$(GRADE)),arborg_qpe_160,$(if $(filter l2,$(GRADE)),arborg_qpe_l2,arborg_qpe)).png
 readme-picture: final
 	IMAGE_DEF=$(abspath $(BUILD)/final.def) IMAGE_FILE=$(abspath $(README_PICTURE)) IMAGE_RESOLUTION=4.5 \
 	  IMAGE_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef" \

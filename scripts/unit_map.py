@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF files giving the macro sizes")
     parser.add_argument("--out", required=True)
     parser.add_argument("--um-per-pixel", type=float, default=3.0)
+    parser.add_argument("--congestion", help="global router's congestion report, drawn over the cells")
     args = parser.parse_args()
 
     sizes = {}
@@ -101,6 +102,24 @@ def main():
                 paint(x + column * step, y + row * step, colour)
     if placed == 0:
         sys.exit(f"{args.def_file}: no placed component")
+
+    # gcells over capacity, brighter the more tracks they lack
+    if args.congestion:
+        report = open(args.congestion).read()
+        found = re.findall(r"comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s+"
+                           r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", report)
+        if report.count("violation type:") != len(found):
+            sys.exit(f"{args.congestion}: {report.count('violation type:')} violations, {len(found)} read")
+        for capacity, usage, over, left, bottom, right, top in found:
+            level = min(255, 120 + 20 * int(over))
+            x = float(left)
+            while x < float(right):
+                y = float(bottom)
+                while y < float(top):
+                    paint(x, y, (level, 255, 255))
+                    y += step
+                x += step
+        print(f"{args.congestion}: {len(found)} gcells over capacity")
     write_png(args.out, width, height, pixels)
     print(f"{args.out}: {width} x {height} pixels, {placed} components")
 
