@@ -106,10 +106,10 @@ run_product() {
     step final-equivalence mk final-equivalence
     step function mk grade-function GRADE_FUNCTION_NETLIST=build/arborg_qpe_160/final.v
   else
-    # the derivative to GDS from its own synthesis, its final netlist proved against its RTL, and its
-    # spare cells listed and checked
+    # the derivative to GDS from its own synthesis, its placed netlist, spare cells in, proved against its
+    # RTL, and its spare cells listed and checked
     step layout mk final
-    step final-equivalence mk final-equivalence
+    step placed-equivalence mk equivalence
     step spare-cells mk spare-cells
   fi
   step views mk views
@@ -126,6 +126,9 @@ run_product() {
   step liberty-against-sta mk check-views
   if [ "$RELEASE" != 1.0 ] && [ "$grade" = 140 ]; then
     step view-diff mk view-diff
+  fi
+  if [ "$grade" = l2 ]; then
+    step memory-paths mk memory-paths
   fi
 
   # arborg_pair to GDS from the package, its sign-off, flat timing and chain timing by the models
