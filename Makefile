@@ -72,8 +72,9 @@ STAMPS := $(BUILD)/stamps
 # release
 # Release 1.1 is the release 1.0 database with the engine-ID ECO (eco/). Both stay buildable: RELEASE=1.0
 # takes the views, the sign-off, the hand-off package and the pair from the 1.0 database alone. Release 1.2
-# adds the 160 MHz grade (GRADE=160); its 140 MHz macro is release 1.1's.
-RELEASE ?= $(if $(filter l2,$(GRADE)),1.3,1.2)
+# adds the 160 MHz grade (GRADE=160); its 140 MHz macro is release 1.1's. Release 1.3 adds the two-lane
+# derivative (GRADE=l2) and keeps the other two products as they are.
+RELEASE ?= 1.3
 ECO_BUILD := build/arborg_qpe_eco
 QPE_FUNC_SDC := constraints/arborg_qpe.func.sdc
 PAIR_FUNC_SDC := constraints/arborg_pair.func.sdc
@@ -178,8 +179,8 @@ FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 ci:
 	bash scripts/ci.sh
 
-# every product to GDS, the sign-off command and the project's own checks: release 1.2 (both grades, or
-# the one that GRADE names), or RELEASE=1.1 or RELEASE=1.0
+# every product to GDS, the sign-off command and the project's own checks: release 1.3 (the three
+# products, or the one that GRADE names), or RELEASE=1.2, RELEASE=1.1 or RELEASE=1.0
 signoff:
 	RELEASE=$(RELEASE) $(if $(filter command line,$(origin GRADE)),PRODUCTS=$(GRADE)) bash scripts/signoff.sh
 
