@@ -388,3 +388,69 @@ on the chains is +2.003 ns and the worst hold slack +0.674 ns; in the other
 order +2.463 ns and +0.588 ns (release run of 1.2). So the two grades may abut
 in one row, which then runs at 140 MHz; the pins, straps and edge distances
 are the same, so the seam is the one that the pairs of each grade check.
+
+The two-lane derivative
+-----------------------
+
+Release 1.3 adds the two-lane derivative of the engine, arborg_qpe with
+LANES = 2 at 140 MHz, whose package is built by ``make handoff GRADE=l2`` into
+build/handoff/arborg_qpe_l2; its manifest names release 1.3 and the two-lane
+derivative. It has the function, registers, ports, pin rules, supply straps and
+edge distances of the 140 MHz macro, and CONFIG[1:0] reads 2. Its outline is
+its own, so it shares no site with the one-lane macro: a row holds four
+derivatives or four one-lane macros, not a mix. Figures come from the release
+run of 1.3 (run record Two-lane derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - One-lane macro (release 1.1)
+     - Two-lane derivative (release 1.3)
+   * - Outline
+     - 1,270.08 x 1,905.12 um
+     - 1,395.84 x 2,094.12 um
+   * - Row of four, abutted
+     - 5,080.32 um wide
+     - 5,583.36 um wide
+   * - West and east chain pins (offsets from the south edge)
+     - 603.120 to 1,102.920 um
+     - 597.660 to 1,297.380 um
+   * - North pins (offsets from the west edge)
+     - 11.520 to 469.440 um
+     - 23.520 to 583.200 um
+   * - South pins, clk and aclk
+     - 13.920 to 466.560 um, clk at 466.560, aclk at 446.880
+     - 10.560 to 595.680 um, clk at 595.680, aclk at 570.240
+   * - Liberty views
+     - build/handoff/arborg_qpe_eco/arborg_qpe_{slow,typ,fast}.lib
+     - build/handoff/arborg_qpe_l2/arborg_qpe_{slow,typ,fast}.lib
+   * - Full-load power (sign-off, workload run, typical corner)
+     - 44.07 mW
+     - 58.90 mW
+   * - Idle standard-cell power (make power-ratio)
+     - 4.18 mW, 12.90% of 32.42 mW
+     - 4.72 mW, 10.56% of 44.65 mW
+   * - Full-size iteration, one trial
+     - 34,538 cycles, 4.05 iterations per 1 ms
+     - 22,525 cycles, 6.22 iterations per 1 ms
+   * - Clock insertion delay, skew, aclk after clk (make clock-report)
+     - 2.264 ns, 0.334 ns, +0.014 ns
+     - 2.269 ns, 0.423 ns, -0.044 ns
+   * - Spare cells
+     - none
+     - 630 gates and flops and 210 ties in 70 clusters (arborg_qpe.spares.txt)
+
+The chain pins keep their west and east twins at equal offsets, so two
+derivatives abut pin to pin, and the pair of derivatives (arborg_pair_l2)
+checks that seam. The chip's TopMetal2 straps keep their pitch and offsets
+(75.6 um, VDD at 69.14 um and VSS at 31.34 um from the south edge), and the
+derivative's IR-drop analysis feeds each net at their crossings with its
+TopMetal1 straps. The chip's
+clock branch to each derivative must allow for its insertion delay as for the
+macro's.
+
+The package lists the spare cells by kind, instance name and location. The
+specification (Two-lane derivative, Spare cells) states what a metal-only
+change may use.

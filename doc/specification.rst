@@ -4,7 +4,9 @@ Arborg-QPE specification
 Arborg-QPE solves one box-constrained stagewise quadratic program per control
 period by dual Newton iterations. It is hardened as a macro for the IHP SG13G2
 process and runs at 140 MHz; from release 1.2 a 160 MHz grade of the same
-function, outline and pins is built beside it (Clocks, resets and modes). A
+function, outline and pins is built beside it (Clocks, resets and modes), and
+from release 1.3 a two-lane derivative in an outline of its own (Two-lane
+derivative). A
 motion-control chip places four copies side by
 side, one per servo axis group, joined by a load chain and a result chain. The
 host loads each copy's problem over the load chain, the engine solves it, and
@@ -904,3 +906,65 @@ an address decode of CONFIG (four cells) and an AND-OR gate ahead of the D pin
 of each of the read data registers of bits 8 and 9. Every 1.0 cell, the clock
 tree, the pins and the outline stay where they are, and only the nets with new
 pins are routed again.
+
+Two-lane derivative
+-------------------
+
+The derivative is the release 1.1 function with LANES = 2, at 140 MHz against
+the 140 MHz constraints, so CONFIG[1:0] reads 2. The lanes take independent
+outputs of every reduction, so its results equal the one-lane engine's bit for
+bit, and a full-size iteration with one trial takes 22,525 cycles in place of
+34,538: 6.2 iterations in a 1 kHz control period.
+
+Its first synthesis gave 51,111 cells, 7,550 of them registers, and 0.897 mm2
+of cells after scan replacement. With the memories' 0.652 mm2 at 53%
+utilisation and an aspect of 1.5, the core is 1,395.84 x 2,094.12 um, and this
+outline is kept for the derivative's later netlists. The memories keep the
+macro's arrangement, four in the north group and three in the south group at
+the east edge with 80 um channels and 2.88 um edge gaps, which leaves a band
+857 um high and a west strip 608 um wide. The cells are placed at a density
+of 0.65 rather than the macro's 0.55, so that the units close up round the
+channels' mouths at the east side of the west strip instead of spreading over
+the wider band: the operand network takes the middle of the band, the two
+lanes lie between it and the south group with lane 1 facing factor2's pin
+edge, the divider sits at the band's east end, and the sequencer, the address
+generator and the register file fill the west strip north of the band. Each
+memory's read-data and write-data registers stand in its channel beside its
+pins. The pins follow the macro's rules, so two derivative instances abut pin
+to pin, but the derivative is wider and taller than the one-lane macro and
+shares no site with it.
+
+The clock root stands at the east side of the west strip at the band's height,
+straight above the clk pin. Every memory channel opens there, so the branches
+west over the strip and east along the channels are both about 1.7 to 1.8 mm
+long and the trunk runs north alone.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare cells for metal-only changes. The core is cut
+into 7 x 10 tiles of about 200 um, and each tile holds one cluster at the free
+spot nearest its centre: two sg13g2_inv_2, one sg13g2_buf_2, two
+sg13g2_nand2_2, one sg13g2_nor2_2, one sg13g2_a21o_2, one sg13g2_mux2_2 and
+one sg13g2_dfrbp_1, with three sg13g2_tielo cells that tie every input of the
+cluster, eight pins at most to each. That is 630 spare gates and flops and 210
+ties, about 1.1% of the cells, and every cell of the logic lies within about
+200 um of a cluster. The spares are placed before the clock tree, their
+outputs are open, and no spare is on a clock, reset or scan net. Spare
+instances are named spare_cCC_rRR_KIND_N after their tile's column and row,
+and make spare-cells lists each one by kind, name and location from the final
+layout.
+
+A metal-only change may:
+
+* disconnect a spare's inputs from its tie net and connect them, and its
+  output, to the logic, on Metal1 to TopMetal1;
+* use a spare flop's clock pin only on a leaf of the clk or aclk tree, with
+  its reset pin on the core reset tree or on a tie-high, since the flop is
+  kept in reset until the change connects it;
+* leave unused spares and tie cells in place.
+
+It may not move, add or resize a cell, use filler sites, touch TopMetal2 or
+the pins, or change the clock trees above their leaves. A spare flop joins no
+scan chain, so a register built from one is not scanned, and the change must
+be signed off like any layout.
