@@ -6,13 +6,13 @@ CHECK_SPEF ?=
 
 .PHONY: reset-check power-ratio exit-criteria
 
-# each grade into a folder of its own, so that both can run at once
+# each product into a folder of its own, so that they can run at once
 reset-check:
-	RESET_CHECK_DIR=$(if $(filter 160,$(GRADE)),build/checks/reset_160,build/checks/reset) \
+	RESET_CHECK_DIR=$(if $(filter 140,$(GRADE)),build/checks/reset,build/checks/reset_$(GRADE)) \
 	  bash scripts/reset_check.sh $(CHECK_NETLIST)
 
-# Each grade is simulated and timed at its own clock, into a folder of its own.
-POWER_DIR := $(if $(filter 160,$(GRADE)),build/checks/power_160,build/checks/power)
+# Each product is simulated and timed at its own clock, into a folder of its own.
+POWER_DIR := $(if $(filter 140,$(GRADE)),build/checks/power,build/checks/power_$(GRADE))
 POWER_PERIOD_NS := $(if $(filter 160,$(GRADE)),$(GRADE_CLK_NS),$(SOURCE_CLK_NS))
 
 power-ratio:
