@@ -38,6 +38,19 @@ arborg_pair_160,setup_slack_ns,-1.0766
 arborg_pair_160,synth_cells,2
 arborg_pair_160,timed_endpoints,1196
 arborg_pair_160,wire_length_um,23081.6
+arborg_pair_l2,cell_area_um2,7377.35
+arborg_pair_l2,core_area_um2,6.11133e+06
+arborg_pair_l2,die_area_um2,6.14526e+06
+arborg_pair_l2,excepted_endpoints,16
+arborg_pair_l2,exceptions,10
+arborg_pair_l2,hold_slack_ns,-1.49342
+arborg_pair_l2,max_delays_ns,47.142
+arborg_pair_l2,period_ns,7.142
+arborg_pair_l2,power_mw,118.76
+arborg_pair_l2,setup_slack_ns,0.116902
+arborg_pair_l2,synth_cells,2
+arborg_pair_l2,timed_endpoints,1196
+arborg_pair_l2,wire_length_um,23892.4
 arborg_qpe,bench_idle_end_ns,36338.5
 arborg_qpe,bench_idle_start_ns,628.496
 arborg_qpe,bench_iteration_cycles,34538
@@ -93,3 +106,23 @@ arborg_qpe_160,setup_slack_ns,0.11974
 arborg_qpe_160,synth_cells,33743
 arborg_qpe_160,timed_endpoints,28106
 arborg_qpe_160,wire_length_um,3.59191e+06
+arborg_qpe_l2,bench_idle_end_ns,36338.5
+arborg_qpe_l2,bench_idle_start_ns,628.496
+arborg_qpe_l2,bench_iteration_cycles,22525
+arborg_qpe_l2,bench_lanes,2
+arborg_qpe_l2,cell_area_um2,993897
+arborg_qpe_l2,core_area_um2,2.92306e+06
+arborg_qpe_l2,die_area_um2,2.92306e+06
+arborg_qpe_l2,excepted_endpoints,4372
+arborg_qpe_l2,exceptions,8
+arborg_qpe_l2,hold_slack_ns,0.144691
+arborg_qpe_l2,iteration_cycle_margin,1475
+arborg_qpe_l2,iterations_per_ms,6.21532
+arborg_qpe_l2,lanes,2
+arborg_qpe_l2,max_delays_ns,47.142
+arborg_qpe_l2,period_ns,7.142
+arborg_qpe_l2,power_mw,58.9017
+arborg_qpe_l2,setup_slack_ns,0.389748
+arborg_qpe_l2,synth_cells,51104
+arborg_qpe_l2,timed_endpoints,36186
+arborg_qpe_l2,wire_length_um,4.31345e+06
