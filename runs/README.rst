@@ -291,6 +291,52 @@ timer unless a record says otherwise.
      -
      - 0 at both levels of both grades
      - 695,884 (160 MHz), 696,929 (140 MHz)
+   * - 28-two-lane-derivative, runs 1 to 3 (root moved, spare cells)
+     - uncommitted derivative flow
+     - final; sign-off of runs 1 (timing) and 3 (every check but record)
+     - -0.035, +0.357 (flow), +0.171 (sign-off)
+     - 0
+     - +0.061 (sign-off), +0.096 (flow), +0.051 (sign-off)
+     -
+     - 0 (run 3)
+     - 987,180 (run 3)
+   * - 28-two-lane-derivative, lane regions and placement density
+     - uncommitted derivative flow
+     - global placement
+     - +0.355 (regions), +0.463 (0.65), +0.191 (0.75)
+     - 0
+     -
+     -
+     -
+     -
+   * - 28-two-lane-derivative, run 4
+     - 38c6548 and later, development tree
+     - sign-off of arborg_qpe_l2: SIGNOFF PASS; arborg_pair_l2 OPEN on its two 'tool:' rows
+     - +0.390 (sign-off)
+     - 0
+     - +0.145 (sign-off)
+     - 5,201 tracks at global route
+     - 0
+     - 993,900
+   * - 28-two-lane-derivative, run 5 (undone)
+     - 011891c, development tree
+     - sign-off of arborg_qpe_l2: every check but electrical (323.6 fF on one net)
+     - +0.391 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     -
+     - 0
+     - 994,230
+   * - 28-two-lane-derivative, release run of 1.3
+     - 5778e85 (v1.3), clean checkout
+     - make signoff: three products; SIGNOFF PASS of arborg_qpe_l2, arborg_qpe_160 and arborg_qpe-eco,
+       SIGNOFF OPEN of the three pairs on their two 'tool:' rows
+     - +0.390 (two-lane), +0.120 (160 MHz), +0.614 (140 MHz), sign-off
+     - 0
+     - +0.145 (two-lane), +0.006 (160 MHz), +0.048 (140 MHz), sign-off
+     -
+     - 0 at both levels of every product
+     - 993,900 (two-lane)
 
 Clock figures by layout
 -----------------------
@@ -358,9 +404,17 @@ far the clock trees moved between layouts.
      - 2.402
      - 0.289
      - -0.007
+   * - 28-two-lane-derivative, runs 1 to 3 (two-lane derivative)
+     - 2.894, 2.372, 2.422
+     - 0.495, 0.371, 0.457
+     - +0.041, +0.004, +0.013
+   * - 28-two-lane-derivative, runs 4 and 5
+     - 2.269, 2.269
+     - 0.423, 0.390
+     - -0.044, -0.045
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of each level. It is written by
 ``signoff run signoff/arborg_qpe.toml --record`` and ``signoff run signoff/arborg_pair.toml --record``,
-and of release 1.1's configurations arborg_qpe-eco and arborg_pair-eco and release 1.2's arborg_qpe_160
-and arborg_pair_160 in the same way, and sign-off's
+and of release 1.1's configurations arborg_qpe-eco and arborg_pair-eco, release 1.2's arborg_qpe_160
+and arborg_pair_160 and release 1.3's arborg_qpe_l2 and arborg_pair_l2 in the same way, and sign-off's
 record check compares each later run against it.

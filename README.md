@@ -5,9 +5,10 @@ processor. It solves one box-constrained stagewise quadratic program (up to 16
 stages, 8 states and 4 inputs) per control period in IEEE binary32, bit-exact
 against its C reference model. It is hardened as an arrayable IHP SG13G2 macro
 in two grades of one outline and pinout, 140 MHz and 160 MHz, with one FMA
-lane, an iterative divide and square-root unit and seven 256x64 SRAMs. A chip places four copies side by side, joined by a load
-chain and a result chain, with an AXI4-Lite slave for registers and a done
-interrupt.
+lane, an iterative divide and square-root unit and seven 256x64 SRAMs, and as
+a two-lane derivative at 140 MHz in an outline of its own. A chip places four
+copies of one of them side by side, joined by a load chain and a result chain,
+with an AXI4-Lite slave for registers and a done interrupt.
 
 ![Routed arborg_qpe](doc/figures/arborg_qpe.png)
 
@@ -17,7 +18,42 @@ make readme-picture. Full-size pictures of both levels are in doc/figures/,
 with release 1.1's ECO nets in arborg_qpe_eco_nets.png (make eco-picture)
 and the 160 MHz grade in arborg_qpe_160.png (make readme-picture GRADE=160).*
 
-**Release 1.2** is commit d409c36, tagged v1.2. It adds the 160 MHz grade of
+![Routed arborg_qpe_l2](doc/figures/arborg_qpe_l2.png)
+
+*The two-lane derivative as routed (1,395.84 x 2,094.12 um), drawn by make
+readme-picture GRADE=l2. Its placement, with registers coloured by unit and
+the global router's gcells over capacity, is in arborg_qpe_l2_units.png.*
+
+**Release 1.3** is commit 5778e85, tagged v1.3. It adds the two-lane
+derivative of the engine (arborg_qpe_l2) beside the two products of release
+1.2, which it keeps as they are. The derivative is release 1.1's function
+with LANES = 2 at 140 MHz against the 140 MHz constraints, in an outline of
+its own (1,395.84 x 2,094.12 um, sized from its first synthesis at 53% and an
+aspect of 1.5) with 630 spare gates and flops for metal-only changes. A
+full-size iteration with one trial takes 22,525 cycles, 6.22 iterations in a
+1 kHz control period. Its `make signoff` on a clean checkout of that commit
+passed 58 of 58 steps in 66 min 40 s (the three products side by side, then
+the two grades' chain timing abutted), with SIGNOFF PASS for arborg_qpe_l2,
+arborg_qpe_160 and arborg_qpe-eco, SIGNOFF OPEN for arborg_pair_l2,
+arborg_pair_160 and arborg_pair-eco on their two 'tool:' rows alone, and 6 of
+6 exit criteria from each package (run record Two-lane derivative, section
+Release run of 1.3). Sign-off's lock check passed in that run, with the locked
+limits and testbench beside the checkout.
+
+What changed since 1.2: the derivative's build (make GRADE=l2) from a patched
+copy of release 1.1's RTL whose only change is LANES = 2, its flow settings
+(flow/config_l2.mk: the outline, the clock root above the clk pin, the reset
+tree, spare cells, placement density 0.65, the routed margins), its sign-off
+configurations, hand-off package with the spare-cell list, checks and the
+memory path report, the spare-cell listing (make spare-cells), and `make
+signoff`, which now builds the three products side by side. The placement
+and floorplan checks accept a spare flop's tied clock, and the hand-off SDC
+check finds the sign-off helper by its command names alone. Nothing that
+builds releases 1.0 to 1.2 changed in what it makes: the 1.0 and 160 MHz
+final DEFs still equal their releases'.
+
+**Release 1.2** is commit d409c36, tagged v1.2, and `make signoff
+RELEASE=1.2` rebuilds and signs off its two products from this commit. It adds the 160 MHz grade of
 the engine (arborg_qpe_160) beside the 140 MHz macro of release 1.1, which it
 keeps as it is. The grade has release 1.1's function, outline, pins, pin
 order and offsets, so that the chip can place either grade in the same site;
@@ -71,13 +107,39 @@ case, and the one-hot phase copy now has an initial value (commits a23b225 and
 
 ## Targets and measured results
 
-Figures come from the release run of 1.2 on a clean checkout of commit
-d409c36 (run record The 160 MHz grade, section Release run of 1.2), one
-table for each grade, unless a row says otherwise. The 140 MHz figures are
-those of release 1.1's layout, which release 1.2 rebuilds unchanged. The run
-records are in runs/.
+Figures come from the release run of 1.3 on a clean checkout of commit
+5778e85 (run record Two-lane derivative, section Release run of 1.3),
+one table for each product, unless a row says otherwise. The 160 MHz and
+140 MHz figures are those of the layouts of releases 1.2 and 1.1, which
+release 1.3 rebuilds unchanged. The run records are in runs/.
 
-### 160 MHz grade (arborg_qpe_160, release 1.2)
+### Two-lane derivative (arborg_qpe_l2, release 1.3)
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| Lanes | 2 (CONFIG[1:0]) | 2, read by the locked testbench | met (sign-off's goals) |
+| Full-size iteration, one trial | at most 12,000 + 24,000 / 2 = 24,000 cycles; at least 5.0 iterations per 1 ms at 140 MHz | 22,525 cycles (margin 1,475), 6.22 iterations per ms | met (sign-off's goals) |
+| Function | release 1.1's with LANES = 2, bit for bit against the model | locked testbench passes unchanged; coverage 99.49% of lines and 98.83% of branches; mutants 29 of 30 and 16 of 20; placed netlist, spare cells in, proved against the derivative's RTL (make equivalence GRADE=l2) | met |
+| Size | planned 50,000 cells | 51,104 cells after synthesis (sign-off's size check), 63,502 after layout without fill, spares included; release 1.1: 33,689 and 42,452 | recorded |
+| Outline | its own, 53% at the first floorplan, aspect 1.5 | 1,395.84 x 2,094.12 um (2.9231 mm2), 52.99% | met (make check-floorplan GRADE=l2) |
+| Spare cells | about 1% of the cells, spread over the core | 630 gates and flops and 210 ties in 70 clusters of 7 kinds, 200 um apart, inputs tied, outputs open (make spare-cells GRADE=l2) | met |
+| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 7.142 ns | +0.390 ns | met |
+| Hold slack, every corner | not negative | +0.145 ns | met |
+| Memory read and write paths | not the thinnest margins | read setup +0.927 ns against the design's +0.388 ns; write hold +0.152 ns against +0.145 ns (make memory-paths GRADE=l2) | met |
+| Slew, capacitance and fanout limits | Liberty's | no pin over | met |
+| Chain and AXI4-Lite port budgets | 2.5 ns and 7.1 ns | met at sign-off (sdc and clocks pass) | met |
+| Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.269 ns | met |
+| Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.423 ns | cap met, target missed by 23 ps |
+| Mean arrival of aclk against clk | within 0.15 ns | aclk 0.044 ns earlier | met |
+| Idle standard-cell power | at most 15% of full load | 10.56% (4.716 against 44.646 mW, make power-ratio GRADE=l2) | met |
+| Static IR drop, macro share | 2% | 0.088% VDD, 0.078% VSS, fed at the chip's strap crossings | met |
+| DRC and LVS | clean | clean at both levels, the abutted seam included (memories as the kit's black boxes) | met |
+| Scan shift, 8 chains at 25 MHz | every chain | 8 chains of 943 or 944 flops shift through the final netlist | met (make scan-sim GRADE=l2) |
+| Liberty port timing against the macro's STA | within 100 ps | worst 41.3 ps at slow, 37.6 typical, 30.1 fast | met (make check-views GRADE=l2) |
+| Two abutted instances | chain timing met | chains by the Liberty views: setup +1.755 ns, hold +0.875 ns, 0 cells; flat pair timing: setup +0.388 ns, hold +0.145 ns | met |
+| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_l2: SIGNOFF PASS, 30 checks; arborg_pair_l2: SIGNOFF OPEN, 28 checks pass, 2 'tool:' rows | met for the macro, open for the pair (two 'tool:' rows) |
+
+### 160 MHz grade (arborg_qpe_160, release 1.2, rebuilt in release 1.3)
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -98,9 +160,9 @@ records are in runs/.
 | Scan shift, 8 chains at 25 MHz | every chain | 8 chains of 698 or 699 flops shift through the final netlist | met (make scan-sim GRADE=160) |
 | Liberty port timing against the macro's STA | within 100 ps | worst 33.9 ps at slow, 31.8 typical, 26.4 fast | met (make check-views GRADE=160) |
 | Two abutted instances | chain timing met | chains by the Liberty views: setup +1.729 ns, hold +0.686 ns, 0 cells; flat pair timing: setup +0.120 ns, hold +0.006 ns (make pair-chain-timing, make pair-timing GRADE=160); with one engine of each grade, at 140 MHz: setup +2.003 ns, hold +0.588 ns (make mixed-chain-timing) | met |
-| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_160: SIGNOFF PASS, 29 checks; arborg_pair_160: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows; lock not applicable in the clean checkout, which has no reference copy of the limits beside it | met for the macro, open for the pair (two 'tool:' rows) |
+| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_160: SIGNOFF PASS, 30 checks; arborg_pair_160: SIGNOFF OPEN, 28 checks pass, 2 'tool:' rows; the lock check passes (release run of 1.3) | met for the macro, open for the pair (two 'tool:' rows) |
 
-### 140 MHz macro (arborg_qpe-eco, release 1.1, rebuilt in release 1.2)
+### 140 MHz macro (arborg_qpe-eco, release 1.1, rebuilt in release 1.3)
 
 Where a figure of release 1.0 differs, it follows in brackets from the release
 run of 1.0 (run record Release).
@@ -124,19 +186,22 @@ run of 1.0 (run record Release).
 | Liberty port timing against the macro's STA | within 100 ps | worst 14.7 ps at slow, 13.5 typical, 12.7 fast (1.0: 13.7, 12.4, 10.4) | met (make check-views) |
 | Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +2.429 ns, hold +0.692 ns, 0 cells (1.0: +2.431 ns setup); flat pair timing: setup +0.614 ns, hold +0.048 ns | met |
 | ECO changes against release 1.0 | as few as the change needs | 6 cells added, 0 removed, moved or resized, 22 nets routed, clock tree, pins and outline unchanged | met (sign-off's frozen and goals checks) |
-| Sign-off | SIGNOFF PASS at both levels | arborg_qpe-eco: SIGNOFF PASS, 30 checks; arborg_pair-eco: SIGNOFF OPEN, 27 checks pass, 2 'tool:' rows; lock not applicable in the clean checkout (1.0: arborg_qpe 29 checks, without the frozen check) | met for the macro, open for the pair (two 'tool:' rows) |
+| Sign-off | SIGNOFF PASS at both levels | arborg_qpe-eco: SIGNOFF PASS, 31 checks; arborg_pair-eco: SIGNOFF OPEN, 28 checks pass, 2 'tool:' rows; the lock check passes (release run of 1.3) (1.0: arborg_qpe 29 checks, without the frozen check) | met for the macro, open for the pair (two 'tool:' rows) |
 
 ### Compare points that rest on random cycles
 
 Sign-off's rtl check compares each signed-off final netlist with its RTL
 point by point. Where it cannot decide a point, the point rests on 64 random
 runs of 20,000 cycles, and the check says so; its folder's points.txt lists
-them. In each layout they are registers of the lane's 24 x 24 product
-(s1_product, 44), the address generator's read_word_of (39) and issue_tag
-(10), and the sequencer's instruction bundle and loop counters.
+them. In each one-lane layout they are registers of the lane's 24 x 24
+product (s1_product, 44), the address generator's read_word_of (39) and
+issue_tag (10), and the sequencer's instruction bundle and loop counters; in
+the derivative they are the same kinds for both lanes (s1_product 88,
+read_word_of 82, issue_tag 20, the lane-to-lane read_same and write_same 14).
 
 | Layout | Points on random cycles | Run | What proves them |
 |---|---|---|---|
+| arborg_qpe_l2 (release 1.3) | 246 of 24,800 | release run of 1.3 | make equivalence GRADE=l2 proves the placed netlist, spare cells in, against the derivative's RTL, EQUIVALENT with registers free; the final netlist's own proof ends inconclusive (make final-equivalence GRADE=l2), so the routed repairs' changes rest on sign-off's equiv check against the synthesized netlist |
 | arborg_qpe_160 (release 1.2) | 127 of 18,911 | release run of 1.2 | make final-equivalence proves the same final netlist against the grade's RTL, and make grade-function against release 1.1's, both EQUIVALENT with registers free: the points' effect at every port and memory pin, not each point as the check states it |
 | arborg_qpe-eco (release 1.1) | 129 of 18,911 | release runs of 1.1 and 1.2 | make eco-equivalence proves the final netlist against the patched RTL by way of a copy with three pin swaps put back (the copy against the RTL with registers free): the same, through the copy |
 | arborg_qpe (release 1.0) | 128 of 18,911 | signoff run --only rtl on the 1.0 database rebuilt from d409c36 (final DEF equal to release 1.0's) | no proof of the final netlist against the RTL: sign-off's equiv check proves it against the synthesized netlist point by point, and make equivalence proves the placed netlist against the RTL; an eqcheck run on the routed netlist ended undecided |
@@ -145,6 +210,14 @@ them. In each layout they are registers of the lane's 24 x 24 product
 
 Closed:
 
+- Release 1.3's two-lane derivative (run record Two-lane derivative): its
+  sources with LANES = 2 from a patched copy, the locked testbench, coverage
+  and mutants on its RTL, the core testbench at two lanes, an outline of its
+  own from its first synthesis, the clock root above the clk pin, the reset
+  tree and spare cells from the first layout, sign-off of the derivative and
+  its pair, its hand-off package with the spare-cell list, the memory path
+  report, and the specification's rules for metal-only changes
+  (specification, Two-lane derivative).
 - Release 1.2's 160 MHz grade (run record The 160 MHz grade): its
   constraints written from the 140 MHz ones (make grade-sdc), its sources
   with one RTL patch proved equal to release 1.1's function, its layout in the
@@ -242,6 +315,32 @@ Open:
   timing by the Liberty views pass at every corner.
 - The north and south edges are not abutted in any checked layout. The
   integration notes give the distances a neighbour must respect there.
+- The two-lane derivative's clock skew, 0.423 ns, misses the 0.4 ns target by
+  23 ps, within the 0.6 ns cap, after three attempts (run record Two-lane
+  derivative): the root above the clk pin, the placement density, and delay
+  cells before every register that leads the mean by over 0.1 ns, which met
+  the target (0.390 ns) but lengthened one detoured net past the 300 fF limit
+  and was undone. Sign-off's clocks check, which judges the cap, passes.
+- The derivative's final netlist is not proved against its RTL by the
+  equivalence tool: run on the routed netlist (make final-equivalence
+  GRADE=l2) it ends inconclusive, with no relation found between the
+  registers, as on the 140 MHz macro's routed netlist. The placed netlist,
+  spare cells in, is proved EQUIVALENT (make equivalence GRADE=l2), and
+  sign-off's equiv and rtl checks pass on the final netlist.
+- The derivative's mutant survivors in the release run, data 19 and control
+  94, 95, 97 and 106, were read against the RTL: 19, 95 and 97 are argued, with hand-made copies
+  in the core testbench, to change no output (run record Two-lane
+  derivative); 94 and 106 survive at one lane too and were not examined again.
+  Their proofs stayed undecided. In one development run of the same RTL,
+  data mutant 2 (the operand network's CONSTANT_ONE select) also survived,
+  while the release run and another development run caught it; why it was
+  missed once was not found.
+- The derivative's memory write hold (+0.152 ns) lies only 7 ps above its
+  thinnest hold, a scan path into a memory wrapper's register.
+- The derivative's units are placed by the timing-driven placer at a density
+  of 0.65, with no region or fence: regions for the lanes' registers, tried
+  once at placement, kept every other cell out of them (run record Two-lane
+  derivative).
 
 ## Using the repository
 
@@ -254,29 +353,38 @@ and mutant runs of both levels on the 1.0 RTL and on the patched RTL of
 release 1.1, the flow through global placement of arborg_qpe with its
 floorplan check, equivalence, the 160 MHz grade's constraint writer,
 testbench, synthesis and placement with its floorplan, outline and pin checks,
-its proof against release 1.1's RTL and its early sign-off, the 1.0 layout to GDS and the ECO on it, with
+its proof against release 1.1's RTL and its early sign-off, the two-lane
+derivative's sources, testbench, coverage and mutants, the core testbench at
+two lanes, its synthesis and placement with the floorplan check and the early
+sign-off of both its levels, the tests of the spare-cell listing and of the
+hand-off SDC check, the 1.0 layout to GDS and the ECO on it, with
 the floorplan check, clock report, IR feed-point check and scan shift test on
 the ECO's layout and sign-off's slack, electrical, clocks, parasitics and
 frozen checks, and the early sign-off of both levels. `.ci/run` installs what
 it needs and calls it.
 
-`make signoff` rebuilds every product of release 1.2 to GDS, the two side
+`make signoff` rebuilds every product of release 1.3 to GDS, the three side
 by side: the 140 MHz macro of release 1.1 (the 1.0 database, checked against
 release 1.0's final DEF, then the ECO on it and its proof against the patched
-RTL) and the 160 MHz grade (its synthesis, layout and the proofs of its final
-netlist). For each it runs the sign-off command of the macro and the pair,
-builds the hand-off package and runs the project's own checks and the exit
-criteria, and then times the two grades abutted in one row. Each product
-alone: `make signoff GRADE=160` for the 160 MHz grade, `make signoff
-RELEASE=1.1` for release 1.1 and `make signoff RELEASE=1.0` for release 1.0,
-each from this commit; `git checkout v1.0` or `v1.1` and `make signoff`
-rebuild a release from its tag. Every target below takes GRADE=160 to work on
-the grade's layout, package and pair, or RELEASE=1.0 for release 1.0's.
+RTL), the 160 MHz grade of release 1.2 (its synthesis, layout and the proofs
+of its final netlist) and the two-lane derivative (its synthesis, layout, the
+proof of its placed netlist, its spare-cell list and memory path report). For
+each it runs the sign-off command of the macro and the pair, builds the
+hand-off package and runs the project's own checks and the exit criteria, and
+then times the two grades of one outline abutted in one row. Each product
+alone: `make signoff GRADE=l2` for the two-lane derivative, `make signoff
+GRADE=160` for the 160 MHz grade and `make signoff GRADE=140` for the 140 MHz
+macro; `make signoff RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` rebuild
+those releases from this commit, and `git checkout v1.0` (or v1.1, v1.2) and
+`make signoff` rebuild a release from its tag. Every target below takes
+GRADE=l2 or GRADE=160 to work on that product's layout, package and pair, or
+RELEASE=1.0 for release 1.0's.
 `SIGNOFF_RECORD=1 make signoff` also renews runs/signoff.csv after a change
 that moves the main figures. Stage targets: `make synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `eco`, `final`, `eco-sources`, `eco-layout`,
-`eco-synth`, `grade-sources`, `grade-sdc`, `views`, `handoff`, `pair-synth` and `pair-layout`; check
-targets: `check-floorplan`, `equivalence`, `final-equivalence`, `grade-function`,
+`eco-synth`, `grade-sources`, `grade-sdc`, `l2-sources`, `views`, `handoff`, `pair-synth` and
+`pair-layout`; check targets: `check-floorplan`, `equivalence`, `final-equivalence`, `grade-function`,
+`spare-cells`, `memory-paths`,
 `mixed-chain-timing`, `eco-equivalence`, `clock-report`,
 `ir-sources`, `scan-sim`, `reset-check`, `power-ratio`, `check-views`,
 `view-diff`, `pair-timing`, `pair-chain-timing`, `edge-report`,
@@ -310,6 +418,7 @@ Required tools:
 | flow/ | floorplan, power grid, scan, placement and ECO layout scripts |
 | eco/ | release 1.1's RTL and testbench patches and the make rules of its ECO |
 | grade/ | the 160 MHz grade's RTL patch and make rules |
+| l2/ | the two-lane derivative's RTL patch and make rules |
 | tools/ | everything that names a tool |
 | designs/, signoff/ | design descriptions and sign-off configurations with the locked limits |
 | scripts/ | CI driver and the project's own checks |
