@@ -108,7 +108,10 @@ Copies abut east edge to west edge in R0, at the same y. The chain pins then
 meet at the same offsets, and the pair's layout and sign-off (arborg_pair)
 check one such seam, which stands for every seam of the row. A pin-order check
 (``make pair-layout``) holds the 120 chain pins of the package to their
-neighbours'.
+neighbours'. In arborg_pair the west engine is strapped 0 and has s_axi0, irq0,
+scan_in[7:0] and scan_out[7:0]. The east engine is strapped 1 and has s_axi1,
+irq1, scan_in[15:8] and scan_out[15:8]. Both engines share clk, aclk, rst_n,
+aresetn, scan_en and test_mode.
 
 The memories stand 2.88 um off the north, east and south edges, and the kit's
 deck generates nBuLay under them to 0.33 um inside their outlines, so the

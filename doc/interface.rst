@@ -175,7 +175,8 @@ engine and bits [7:0] the word's index. A word arriving on result_in passes
 unchanged with a fixed latency of two cycles: result_out in cycle n+2 equals
 result_in in cycle n. When result_in is empty in cycle n (result_in_valid
 low), the engine may place its next result word in cycle n+2. Passing words
-always have priority, and the engine's own words leave in order.
+always have priority, and the engine's own words leave in order. A cycle in
+which no word leaves is empty, with data and tag zero, as on the load chain.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +187,8 @@ always have priority, and the engine's own words leave in order.
    * - 12k + i
      - z(k, i), for k < N and i < nz, in increasing k and then i
    * - 0xF0
-     - STATUS, as the register reads once the solve has ended
+     - STATUS as it stands at the edge at which this word is placed, with
+       OUTCOME final and BUSY 0
    * - 0xF1
      - ITERATIONS
    * - 0xF2
@@ -203,8 +205,10 @@ always have priority, and the engine's own words leave in order.
 The primal words are sent for the outcomes CONVERGED, ITERATION_LIMIT and
 LINE_SEARCH_FAILED. For ABORTED and INVALID only the status words 0xF0 to 0xF6
 are sent. After an abort, gmax and d are those of the last accepted duals.
-After INVALID, both words are +0. DONE in IRQ_STATUS is set when word 0xF6 has been placed, and the
-engine is idle from the next cycle.
+After INVALID, both words are +0. DONE in IRQ_STATUS is set when word 0xF6
+has been placed. The engine is idle from the cycle in which word 0xF6 is on
+result_out, and a load word reaches the engine in the cycle in which it leaves
+on load_out.
 
 Registers
 ---------
@@ -270,8 +274,8 @@ next start.
      - TRIALS
      - R
      - 0
-     - [15:0] line-search trials in the solve, saturating, [19:16] trials in
-       the last line search
+     - [15:0] line-search trials in the solve, saturating, [19:16] trials of
+       the latest line search, counted as each trial starts
    * - 0x24
      - PIVOT_FLAGS
      - R
@@ -282,7 +286,8 @@ next start.
      - R
      - 0
      - [31:0] clk cycles from the start word to the last result word,
-       saturating
+       saturating. It stops when word 0xF6 is first presented, so it equals
+       that word.
    * - 0x2C
      - ITER_CYCLES
      - R
@@ -346,7 +351,8 @@ WARM_FALLBACK, PIVOT_REPLACED, WORDS, ITERATIONS, TRIALS, PIVOT_FLAGS,
 SOLVE_CYCLES and ITER_CYCLES return to zero. INCOMPLETE is loaded from DROPPED,
 and DROPPED is cleared. A refused start leaves WARM_FALLBACK at zero. WORDS counts the words written to the stage memories
 since the last start word, saturating at 2047. NONFINITE is set by any
-infinity or NaN that an arithmetic unit produces during the solve.
+infinity or NaN that an arithmetic unit produces during the solve. When a
+solve ends as INVALID, NONFINITE, WARM_FALLBACK and PIVOT_REPLACED read 0.
 
 AXI4-Lite slave
 ---------------
@@ -371,25 +377,29 @@ Resets
 ------
 
 rst_n resets the core: the engine, the chains and the status registers that
-the core drives. aresetn resets the AXI4-Lite slave and the register file.
-Either may be asserted without the other, at any time and asynchronously. Its
-release is synchronised to its own clock. Each must be held low for at least
+the core drives. The stage memories are not kept, so after rst_n the host loads
+a whole problem before the next start word. aresetn resets the AXI4-Lite slave
+and the register file. Either may be asserted without the other, at any time
+and asynchronously. Its release is synchronised to its own clock. Each must be held low for at least
 four cycles of its clock, so that every synchronously reset register sees it;
 clock gates are held open while their domain is in reset for the same reason.
 In scan test (test_mode high) the synchronisers are bypassed.
 
 While the core is in reset, load_out and result_out carry no valid word (valid,
-data and tag are zero), words arriving on load_in and result_in are discarded,
-and STATUS, ITERATIONS, TRIALS, PIVOT_FLAGS, SOLVE_CYCLES and ITER_CYCLES read
-zero. A solve in progress is lost without result words or interrupt, and the
-stored duals are marked invalid, so that a later warm start runs cold. The
-register file keeps its contents.
+data and tag are zero), and words arriving on load_in and result_in are
+discarded. STATUS, ITERATIONS, TRIALS, PIVOT_FLAGS, SOLVE_CYCLES and ITER_CYCLES
+clear at the first clk edge after rst_n falls, and a read whose address
+handshake is at that edge returns the value before it. A solve in progress is
+lost without result words or interrupt, and the stored duals are marked
+invalid, so that a later warm start runs cold. The register file keeps its
+contents.
 
 While the AXI4-Lite domain is in reset, the slave accepts nothing (every ready
 output is low) and drives no response, and the register file returns to its
 reset values, which clears IRQ_ENABLE, IRQ_STATUS and irq. The core is not
 affected. A solve in progress finishes with the parameters it copied and sends
-its results. A done event that falls while the domain is in reset is lost.
+its results. A done event is lost if it falls while aresetn is low, or at E0
+or E1 after its release.
 
 Let E0 be the first rising edge of a domain's clock at which its reset input is
 sampled high.

@@ -111,7 +111,8 @@ sets every lambda(k, i) to +0. A warm start keeps the duals of the previous
 solve, unless no solve has run since the core was last reset or SIZE
 differs from that solve's. An aborted solve counts, with the duals it last
 accepted. A warm start then runs as a cold start, and WARM_FALLBACK is set
-in STATUS. A start refused as invalid leaves the duals as they were.
+in STATUS. A start refused as invalid leaves the duals, and the SIZE that a
+warm start compares with, as they were.
 
 Clip
 ~~~~
