@@ -106,3 +106,9 @@ max = 2
 figure = "iterations_per_ms"
 value = "140000 / bench_iteration_cycles"
 min = 5.0
+
+# the derivative's outline, frozen at its first floorplan: 1,395.84 x 2,094.12 um
+# (53% utilization, 1.5 times as tall as wide, sized from its first synthesis)
+[[goal]]
+figure = "die_area_um2"
+max = 2923057
