@@ -784,6 +784,150 @@ static void signed_zero_bounds_case(void)
                "z is not the flushed bound");
 }
 
+/* problems given as load words, read back through the model's value layout */
+
+struct load_word {
+    unsigned address;
+    uint64_t data;
+};
+
+static void image_problem(struct problem_data *problem, uint32_t size, const struct load_word *words, int count)
+{
+    uint64_t image[2][QPE_MEMORY_WORDS];
+
+    memset(image, 0, sizeof image);
+    for (int word = 0; word < count; word++)
+        image[words[word].address >> 8][words[word].address & 0xFF] = words[word].data;
+
+    memset(problem, 0, sizeof *problem);
+    problem->n = QPE_SIZE_N(size);
+    problem->nx = QPE_SIZE_NX(size);
+    problem->nu = QPE_SIZE_NU(size);
+    default_parameters(problem);
+    int nz = problem->nx + problem->nu;
+
+    for (int i = 0; i < problem->nx; i++) {
+        for (int j = 0; j < problem->nx; j++)
+            problem->a[i][j] = qpe_read_value(image[0], QPE_VALUE_A(i, j));
+        for (int j = 0; j < problem->nu; j++)
+            problem->b[i][j] = qpe_read_value(image[0], QPE_VALUE_B(i, j));
+        problem->c[i] = qpe_read_value(image[0], QPE_VALUE_C(i));
+    }
+    for (int k = 0; k < problem->n; k++) {
+        for (int i = 0; i < nz; i++) {
+            problem->h[k][i] = qpe_read_value(image[k & 1], qpe_stage_value(k, QPE_VECTOR_H, i));
+            problem->g[k][i] = qpe_read_value(image[k & 1], qpe_stage_value(k, QPE_VECTOR_G, i));
+            problem->lo[k][i] = qpe_read_value(image[k & 1], qpe_stage_value(k, QPE_VECTOR_LO, i));
+            problem->hi[k][i] = qpe_read_value(image[k & 1], qpe_stage_value(k, QPE_VECTOR_HI, i));
+        }
+    }
+}
+
+/* every given word must come back unchanged in the written load file */
+static void expect_image(const struct test_case *test, const struct load_word *words, int count)
+{
+    for (int word = 0; word < count; word++) {
+        const uint64_t *memory = (words[word].address >> 8) ? test->stage1 : test->stage0;
+        if (memory[words[word].address & 0xFF] != words[word].data)
+            fail("case %s: load word %03X is not part of the problem", test->name, words[word].address);
+    }
+}
+
+static void abort_restart_case(void)
+{
+    static const struct load_word words[] = {
+        {0x000, 0xBD8D17383F672B99ull}, {0x001, 0xBDD7DFA0BCAC34CBull}, {0x004, 0x3F6238083DB9B41Dull},
+        {0x005, 0xBBA6DACFBC9ED296ull}, {0x008, 0x3D367EF83D2C9B06ull}, {0x009, 0xBAE32F8F3F70A2E2ull},
+        {0x00C, 0xBDF437E7BB8AB059ull}, {0x00D, 0x3F5F48683DB1B446ull}, {0x020, 0x000000003D9D41D4ull},
+        {0x022, 0x00000000BDE906E2ull}, {0x024, 0x000000003DA86E83ull}, {0x026, 0x000000003E1D9EC4ull},
+        {0x030, 0xBC95E7F73D28B96Full}, {0x031, 0x3D6171C93D9AA129ull}, {0x040, 0x4057CCD23F71C291ull},
+        {0x041, 0x408BDB2C404FE897ull}, {0x042, 0x00000000409192EBull}, {0x046, 0xBFD338F3BFB6FD6Dull},
+        {0x047, 0x3F6BC083BE6564FAull}, {0x048, 0x00000000BF86BBACull}, {0x04C, 0xBEB5ADBBBF06074Cull},
+        {0x04D, 0xBF11E8F7BE96E11Full}, {0x04E, 0x000000003EB222CEull}, {0x052, 0xBEB5ADBBBF06074Cull},
+        {0x053, 0xBF11E8F7BE96E11Full}, {0x054, 0x000000003EC36412ull}, {0x058, 0x409506D74085D600ull},
+        {0x059, 0x3FB97E47405A4AB2ull}, {0x05A, 0x00000000402819C6ull}, {0x05E, 0x3F8B134FBFF20A72ull},
+        {0x05F, 0x3D8B81773FB64390ull}, {0x060, 0x000000003F57AAEBull}, {0x064, 0x3D79EFF6BE883A47ull},
+        {0x065, 0x3E19DCD03E435A72ull}, {0x066, 0x000000003EB4E545ull}, {0x06A, 0x3DAFAAECBE6C39DCull},
+        {0x06B, 0x3E5B459E3E8490AFull}, {0x06C, 0x000000003ED986FDull}, {0x070, 0x402186143F0AA3F4ull},
+        {0x071, 0x400BD9754025DD4Eull}, {0x072, 0x000000004029CBBBull}, {0x076, 0x3FF5A13B3FB54168ull},
+        {0x077, 0xBF2F5F3F3E0B824Dull}, {0x078, 0x00000000BFB89EC9ull}, {0x07C, 0xBE7E3C1D3E9CA414ull},
+        {0x07D, 0xBEA8F1403EE439B9ull}, {0x07E, 0x000000003EA45063ull}, {0x082, 0xBE312BEF3EBBAE30ull},
+        {0x083, 0xBE8BF6193EF0218Full}, {0x084, 0x000000003EC0479Aull}, {0x140, 0x3FAAFAE13F87DA2Aull},
+        {0x141, 0x401176714078B56Eull}, {0x142, 0x000000004079DA7Full}, {0x146, 0x3F8D306DBFD3C52Dull},
+        {0x147, 0xBF9185DCBFD2AC88ull}, {0x148, 0x000000003FC5C980ull}, {0x14C, 0x3E4CD8F13C466445ull},
+        {0x14D, 0xBEE9930EBED40CBCull}, {0x14E, 0x00000000BD9DD39Eull}, {0x152, 0x3E943AB23D0F8589ull},
+        {0x153, 0xBECC2ED0BEC50C6Full}, {0x154, 0x00000000BD918CE7ull}, {0x158, 0x406BFBDB3FFEEA09ull},
+        {0x159, 0x406E778B408ABFAFull}, {0x15A, 0x00000000408F38ADull}, {0x15E, 0xBF9B9590BEB8DFA4ull},
+        {0x15F, 0xBFC3E157BF63FF87ull}, {0x160, 0x000000003F6CC0E3ull}, {0x164, 0xBE40CE173E823135ull},
+        {0x165, 0x3E9DCDAC3E32F579ull}, {0x166, 0x00000000BEB351DAull}, {0x16A, 0xBE115DF03EAB04A4ull},
+        {0x16B, 0x3EAEACCA3E6533A7ull}, {0x16C, 0x00000000BE86362Eull}
+    };
+    enum { WORDS = sizeof words / sizeof words[0] };
+    struct test_case *test = start_case("abort_restart",
+        "aborted at each assembly, factorisation, substitution and trial start, then started again without a reload", 1);
+    struct problem_data problem;
+
+    image_problem(&problem, QPE_SIZE(5, 4, 1), words, WORDS);
+    problem.parameters.iter_limit = 3;
+    const struct qpe_result *result = run_problem(test, 0, &problem);
+    expect_image(test, words, WORDS);
+    expect(test, 0, result->outcome == QPE_ITERATION_LIMIT && result->iterations == 3
+           && !(result->status & QPE_STATUS_NONFINITE), "no limit after three iterations without NONFINITE");
+}
+
+static void abort_factor_case(void)
+{
+    static const struct load_word words[] = {
+        {0x000, 0xBD7115003F8DE6F6ull}, {0x001, 0xBDA8B00E40AE38EBull}, {0x002, 0xBD34F3F5007AAC6Dull},
+        {0x003, 0x3D764C4E3D9C0FF0ull}, {0x004, 0x3F8E969D00000000ull}, {0x005, 0xBD8FF8CD00000000ull},
+        {0x006, 0x00000000C10A8207ull}, {0x007, 0xBE0CA12CB5D51083ull}, {0x008, 0xB8E57BBEBCB6F33Cull},
+        {0x009, 0x3DEA3E7D80000000ull}, {0x00A, 0xBD274AA93DA5F4DEull}, {0x00B, 0xBE59F54A00000000ull},
+        {0x00C, 0x807604913DC7D931ull}, {0x00D, 0x3F831A8CBE687FFEull}, {0x00E, 0x000000008043286Dull},
+        {0x00F, 0xBDF316EF3BD0877Cull}, {0x010, 0x000000003D97CFADull}, {0x011, 0x3D89BF1BBDA9F006ull},
+        {0x012, 0x800000003F7D43B2ull}, {0x013, 0x00000000BD0AB8D4ull}, {0x014, 0x3DF8169B3DDB1171ull},
+        {0x015, 0xBDA5B73700000000ull}, {0x016, 0x3F823EC03DB6E08Dull}, {0x017, 0xBDCC18D63DFEDE72ull},
+        {0x018, 0x3DE59B9B00000000ull}, {0x019, 0xBDE720DE00000000ull}, {0x01A, 0x3DB74CDABDA22F9Bull},
+        {0x01B, 0x00000000BF10AE42ull}, {0x01C, 0xBC921D8900000000ull}, {0x01D, 0xBD88B37000000000ull},
+        {0x01E, 0x35F00BFD00000000ull}, {0x01F, 0x000000003D827243ull}, {0x020, 0xBCE7AA35BCA6D7DBull},
+        {0x022, 0x000B9DECBE5BD88Dull}, {0x024, 0xBE1AA9168075A1D1ull}, {0x026, 0x3E7E78D63DA57EB7ull},
+        {0x028, 0xBDF41C4D0048E8E9ull}, {0x02A, 0xC29CFA3C3E0EA0B0ull}, {0x02C, 0x0045EA9A00554836ull},
+        {0x02E, 0x00141FAA3E211FD2ull}, {0x030, 0xBCC4F1A33CE496E0ull}, {0x031, 0x2C5E74203C7A77BCull},
+        {0x032, 0xBD18C505BDBBAA50ull}, {0x033, 0xBD3E901D362E0F2Eull}, {0x040, 0x4081326B3FAC873Eull},
+        {0x041, 0x3FC021343E57B717ull}, {0x042, 0x3FCD15973EAB2BECull}, {0x043, 0x3FB0B36E408D6C3Aull},
+        {0x044, 0x4088FC9640086BE7ull}, {0x046, 0xBEC228B8BF8B7C5Dull}, {0x047, 0xBD94DA733E51A70Aull},
+        {0x048, 0xBF8193783E693A40ull}, {0x049, 0x8026C2E63E9BFB8Full}, {0x04A, 0xBFA393FF4097B5E2ull},
+        {0x04C, 0xBEEEC912BF3CAE5Full}, {0x04D, 0x3F1A289DBF24322Dull}, {0x04E, 0xBF63CCC9BE116DF8ull},
+        {0x04F, 0x3F43BF9C3F2FDAC4ull}, {0x050, 0x2E443EA0BEAED494ull}, {0x052, 0xBEEEC912BF3CAE5Full},
+        {0x053, 0x3F1A289DBF24322Dull}, {0x054, 0xBF63CCC9BE116DF8ull}, {0x055, 0x3F43BF9C3F2FDAC4ull},
+        {0x056, 0x2E443EA03FA57AA4ull}, {0x058, 0x405A5A943F248208ull}, {0x059, 0x3FD9D94B3F6AE091ull},
+        {0x05A, 0x40521ADA3F5D4A56ull}, {0x05B, 0x402CF7684022FCC7ull}, {0x05C, 0x404503F647DD7D0Eull},
+        {0x05E, 0x00618D3D3DD5BDDAull}, {0x05F, 0x3E4DB78F3FA3497Dull}, {0x060, 0x3FFA71353F2D95D4ull},
+        {0x061, 0xBF4518A8BECCC6E0ull}, {0x062, 0x3F0B41933E3DB053ull}, {0x064, 0xBFAC7DB3B2AC13EDull},
+        {0x065, 0xBFE70172BF44A66Cull}, {0x066, 0xBF53BFCE3F60337Cull}, {0x067, 0xC00221E2804257EEull},
+        {0x068, 0x401E530AC4FA7A64ull}, {0x06A, 0x3FE2E6B42CF7BBC9ull}, {0x06B, 0x3F04B62D3FB16619ull},
+        {0x06C, 0x3F2FF2123F60337Cull}, {0x06D, 0x4010E6C04189E3A5ull}, {0x06E, 0x401E530A00034719ull},
+        {0x140, 0x4010B0F63FECB7F0ull}, {0x141, 0x4016007C3F4F9A3Aull}, {0x142, 0x4090B8533F971A43ull},
+        {0x143, 0x42432B2E4E88626Aull}, {0x144, 0x408EA9B940196751ull}, {0x146, 0xBF88E534BB892190ull},
+        {0x147, 0xBFF4D75600316EECull}, {0x148, 0x3E1FAAB93F1A2CFCull}, {0x149, 0x3FEE57433FDF7DA1ull},
+        {0x14A, 0x3FE7F5BDBEF08AC5ull}, {0x14C, 0xBEA73ED53F1E9DC5ull}, {0x14D, 0xC0373AC1C018791Dull},
+        {0x14E, 0xBF1BB606BF40FF12ull}, {0x14F, 0xBF5F827CC0223145ull}, {0x150, 0xBF14AE7ABFD37B1Cull},
+        {0x152, 0xB641BDA43F1E9DC5ull}, {0x153, 0x3F979B643F214DF4ull}, {0x154, 0x3FB8BB76402E120Aull},
+        {0x155, 0x401D55F63FDC1099ull}, {0x156, 0x40396F4340284C62ull}
+    };
+    enum { WORDS = sizeof words / sizeof words[0] };
+    struct test_case *test = start_case("abort_factor_nonfinite",
+        "the forward substitution in the second factorisation overflows, so an abort at the substitution after it ends with NONFINITE", 1);
+    struct problem_data problem;
+
+    image_problem(&problem, QPE_SIZE(3, 8, 2), words, WORDS);
+    problem.parameters.iter_limit = 3;
+    problem.parameters.grad_tol = 0xB64ABF10u;
+    const struct qpe_result *result = run_problem(test, 0, &problem);
+    expect_image(test, words, WORDS);
+    expect(test, 0, result->outcome == QPE_LINE_SEARCH_FAILED && result->iterations == 1
+           && (result->status & QPE_STATUS_NONFINITE), "no failed second line search with NONFINITE");
+}
+
 /* table of cases */
 
 static const char *outcome_name(int outcome)
@@ -804,7 +948,12 @@ static void write_readme(void)
     fprintf(file, "Test cases\n==========\n\n");
     fprintf(file, "Every case was written by the reference model, which also gives the expected result words.\n"
                   "A case of several problems runs them in order on one engine without a reset in between.\n"
-                  "Sizes are N, nx and nu. Outcomes and iterations are listed per problem.\n\n");
+                  "Sizes are N, nx and nu. Outcomes and iterations are listed per problem.\n\n"
+                  "The abort cases have a further file, NAME.abort.hex, written by model/abort_points.c. It lists\n"
+                  "every point of the solve at which an abort can act, in order: the start of each assembly,\n"
+                  "factorisation, substitution and line-search trial, numbered 0 to 3 in that order. A point is\n"
+                  "a line with that number, the iteration and the trial within the line search, followed by the\n"
+                  "seven status words of a solve aborted there, with their compare masks.\n\n");
     fprintf(file, ".. list-table::\n   :header-rows: 1\n   :widths: 20 38 14 16 12\n\n");
     fprintf(file, "   * - Case\n     - Exercises\n     - Sizes\n     - Outcome\n     - Iterations\n");
 
@@ -855,6 +1004,8 @@ int main(int argc, char **argv)
     invalid_hessian_case();
     active_set_case();
     signed_zero_bounds_case();
+    abort_restart_case();
+    abort_factor_case();
 
     write_readme();
     return 0;

@@ -18,10 +18,14 @@ $(MODEL_BUILD)/fpcalc: model/fpcalc.c model/fp32.c model/fp32.h | $(MODEL_BUILD)
 $(MODEL_BUILD)/gen_cases: model/gen_cases.c model/qpe_model.c model/fp32.c model/qpe_model.h model/fp32.h | $(MODEL_BUILD)
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ model/gen_cases.c model/qpe_model.c model/fp32.c
 
-cases: $(MODEL_BUILD)/gen_cases
+$(MODEL_BUILD)/abort_points: model/abort_points.c model/qpe_model.c model/fp32.c model/qpe_model.h model/fp32.h | $(MODEL_BUILD)
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ model/abort_points.c model/fp32.c
+
+cases: $(MODEL_BUILD)/gen_cases $(MODEL_BUILD)/abort_points
 	mkdir -p tests/cases
 	rm -f tests/cases/*.hex tests/cases/README.rst
 	$(MODEL_BUILD)/gen_cases tests/cases
+	$(MODEL_BUILD)/abort_points tests/cases abort_restart abort_factor_nonfinite
 
 model-check: $(MODEL_BUILD)/fpcalc
 	$(MODEL_PYTHON) model/check_fp.py --fpcalc $(MODEL_BUILD)/fpcalc

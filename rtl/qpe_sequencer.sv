@@ -1880,6 +1880,8 @@ module qpe_sequencer
     end
   end
 
+  // An abort at a phase start leaves the phase before in flight, so the words wait until its results
+  // and flags have landed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
@@ -1896,7 +1898,7 @@ module qpe_sequencer
       if (phase != PHASE_RESULT) begin
         sending <= 1'b0;
         last_sent <= 1'b0;
-      end else if (!sending && busy && !last_sent) begin
+      end else if (!sending && busy && !last_sent && settled) begin
         sending <= 1'b1;
         send_state <= primal_words ? SEND_READ : SEND_HOLD;
         send_block <= '0;

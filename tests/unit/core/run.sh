@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 simulator=${1:-verilator}
 lanes=${2:-2}
 shift 2 || true
-cases=${*:-"n1 zero_h nan_input floor_zero clipped_coupling g_zero_cold nonfinite_clip small warm_after_size_change line_search_fail iteration_limit invalid_checks workload abort drop reset"}
+cases=${*:-"n1 zero_h nan_input floor_zero clipped_coupling g_zero_cold nonfinite_clip small warm_after_size_change line_search_fail iteration_limit invalid_checks workload abort drop reset abort_restart abort_factor_nonfinite"}
 work=$root/build/unit/core/$simulator.$lanes
 mkdir -p "$work"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -34,10 +34,12 @@ esac
 status=0
 # abort: acted on at the next check point, status words only; drop: a word during the solve, then a
 # refused start with INCOMPLETE, then a clean solve; reset: a core reset in mid-solve, idle clocks
-# stopped, then a warm start that runs cold
+# stopped, then a warm start that runs cold; abort_restart and abort_factor_nonfinite: an abort at each
+# point of the model's list, the status words, idle clocks stopped, then the start word alone again
 for name in $cases; do
   case $name in
     abort) arguments="+case=small.0 +abort_after=3000" ;;
+    abort_restart | abort_factor_nonfinite) arguments="+case=$name +abort_sweep" ;;
     drop) arguments="+case=small.0 +drop_after=500" ;;
     reset) arguments="+case=small.0 +reset_after=3000" ;;
     *) arguments="+case=$name" ;;

@@ -82,6 +82,7 @@ module tb_core;
   int    drop_after;
   int    reset_after;
   logic  refused = 1'b0;
+  logic  abort_sweep;
 
   // a solve, then a core reset in the middle of a second one: no result word, status cleared, and the
   // duals of the first solve invalid
@@ -146,9 +147,47 @@ module tb_core;
 
   int clock_edges;
 
-  always @(posedge u_core.lane_clk[0] or posedge u_core.divider_clk or posedge u_core.memory_clk[0]
-           or posedge u_core.operand_clk or posedge u_core.clip_clk or posedge u_core.sequencer_clk) begin
+  always @(posedge u_core.divider_clk or posedge u_core.operand_clk or posedge u_core.clip_clk
+           or posedge u_core.sequencer_clk or posedge u_core.issue_clk) begin
     clock_edges++;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_edges
+    always @(posedge u_core.lane_clk[lane]) begin
+      clock_edges++;
+    end
+  end
+
+  for (genvar memory = 0; memory < qpe_core_pkg::MEMORIES; memory++) begin : g_memory_edges
+    always @(posedge u_core.memory_clk[memory]) begin
+      clock_edges++;
+    end
+  end
+
+  // abort points passed since the last start word, read from the sequencer's phase to place each abort:
+  // ITERATE, FACTOR_START, BACK_START and TRIAL_START in its encoding, the cycles that act on a pending abort
+  localparam int MAX_POINTS = 64;
+
+  int         point_visits;
+  logic [1:0] point_kinds [MAX_POINTS];
+
+  function automatic int point_kind(int phase);
+    case (phase)
+      12: return 0;
+      14: return 1;
+      17: return 2;
+      19: return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (point_kind(int'(u_core.u_sequencer.phase)) >= 0) begin
+      if (point_visits < MAX_POINTS) begin
+        point_kinds[point_visits] = 2'(point_kind(int'(u_core.u_sequencer.phase)));
+      end
+      point_visits++;
+    end
   end
 
   task automatic run_problem(input string prefix);
@@ -159,20 +198,8 @@ module tb_core;
     run_problem_loaded(prefix);
   endtask
 
-  task automatic run_problem_loaded(input string prefix);
-    int index;
-    int received;
-    int wait_cycles;
-    logic [7:0]  want_index;
-    logic [31:0] want_data;
-    logic [31:0] want_mask;
-
-    for (int i = 0; i < MAX_RESULT; i++) begin
-      expected[i] = 'x;
-    end
+  task automatic apply_registers(input string prefix);
     $readmemh({prefix, ".regs.hex"}, regs);
-    $readmemh({prefix, ".result.hex"}, expected);
-
     size_n = regs[0][4:0];
     size_nx = regs[0][11:8];
     size_nu = regs[0][18:16];
@@ -180,9 +207,13 @@ module tb_core;
     grad_tol = regs[2];
     armijo_c = regs[3];
     pivot_floor = regs[4];
+  endtask
 
-    // load words back to back, the start word last
+  // load words back to back, the start word last
+  task automatic send_load_words();
+    int index;
     index = 0;
+    point_visits = 0;
     while (load_words[index][75:64] !== 12'hFFF) begin
       @(negedge clk);
       load_valid = 1'b1;
@@ -192,6 +223,21 @@ module tb_core;
     end
     @(negedge clk);
     load_valid = 1'b0;
+  endtask
+
+  task automatic run_problem_loaded(input string prefix);
+    int received;
+    int wait_cycles;
+    logic [7:0]  want_index;
+    logic [31:0] want_data;
+    logic [31:0] want_mask;
+
+    for (int i = 0; i < MAX_RESULT; i++) begin
+      expected[i] = 'x;
+    end
+    $readmemh({prefix, ".result.hex"}, expected);
+    apply_registers(prefix);
+    send_load_words();
 
     if (drop_after > 0) begin
       fork
@@ -271,6 +317,171 @@ module tb_core;
              prefix, received, iterations, trials, pivot_flags, solve_cycles, iter_cycles, status);
   endtask
 
+  // STATUS with BUSY low, ITERATIONS, TRIALS and PIVOT_FLAGS against the status words of the solve
+  task automatic check_registers(input string label, input logic [71:0] status_word,
+                                 input logic [71:0] iterations_word, input logic [71:0] trials_word,
+                                 input logic [71:0] pivots_word);
+    if (((status ^ status_word[63:32]) & (status_word[31:0] | 32'h8)) != 32'd0
+        || ((32'(iterations) ^ iterations_word[63:32]) & iterations_word[31:0]) != 32'd0
+        || ((32'(trials) ^ trials_word[63:32]) & trials_word[31:0]) != 32'd0
+        || ((32'(pivot_flags) ^ pivots_word[63:32]) & pivots_word[31:0]) != 32'd0) begin
+      $display("FAIL %s: registers status %h iterations %h trials %h pivots %h, expected %h %h %h %h", label,
+               status, iterations, trials, pivot_flags, status_word[63:32], iterations_word[63:32],
+               trials_word[63:32], pivots_word[63:32]);
+      failures++;
+    end
+  endtask
+
+  logic [71:0] abort_table [MAX_POINTS * 8];
+  string       point_names [4] = '{"assembly", "factorisation", "substitution", "trial"};
+
+  // one solve aborted at the given point of the model's list, with its status words and registers
+  task automatic aborted_solve(input string prefix, input int point);
+    string label;
+    int    received;
+    int    wait_cycles;
+    int    held;
+    logic  raised;
+    logic [71:0] want;
+
+    label = $sformatf("%s abort at point %0d, %s of iteration %0d, trial %0d", prefix, point,
+                      point_names[abort_table[8 * point][65:64]], abort_table[8 * point][63:32],
+                      abort_table[8 * point][31:0]);
+    apply_registers(prefix);
+    send_load_words();
+
+    received = 0;
+    wait_cycles = 0;
+    held = 0;
+    raised = 1'b0;
+    while (received < 7) begin
+      @(negedge clk);
+      wait_cycles++;
+      if (wait_cycles > timeout) begin
+        $display("FAIL %s: timeout waiting for status word %0d", label, received);
+        failures++;
+        abort_pulse = 1'b0;
+        return;
+      end
+
+      // raise the abort once the point before has passed, so that it is pending at this one
+      if (abort_pulse) begin
+        held++;
+        if (held == 2) begin
+          abort_pulse = 1'b0;
+        end
+      end else if (!raised && status[3] && point_visits == point) begin
+        abort_pulse = 1'b1;
+        raised = 1'b1;
+      end
+
+      // every word is taken in the cycle it appears, so that the gates close as early as they can
+      result_taken = result_valid;
+      if (result_valid) begin
+        want = abort_table[8 * point + 1 + received];
+        words_checked++;
+        if (result_index !== want[71:64] || ((result_data ^ want[63:32]) & want[31:0]) != 32'd0) begin
+          $display("FAIL %s word %0d: index %h data %h, expected index %h data %h mask %h", label, received,
+                   result_index, result_data, want[71:64], want[63:32], want[31:0]);
+          failures++;
+        end
+        received++;
+      end
+    end
+    @(negedge clk);
+    result_taken = 1'b0;
+    repeat (4) @(negedge clk);
+    if (result_valid) begin
+      $display("FAIL %s: extra result word %h", label, result_index);
+      failures++;
+    end
+
+    if (point_visits != point + 1 || point_kinds[point] !== abort_table[8 * point][65:64]) begin
+      $display("FAIL %s: acted after %0d points, the last a %s start", label, point_visits,
+               point_names[point_kinds[point_visits - 1]]);
+      failures++;
+    end
+    check_registers(label, abort_table[8 * point + 1], abort_table[8 * point + 2], abort_table[8 * point + 3],
+                    abort_table[8 * point + 4]);
+    $display("RESULT %s status=%h iterations=%0d trials=%h pivots=%0d", label, status, iterations, trials,
+             pivot_flags);
+
+    // idle: every gated clock stands still once the last word has gone
+    repeat (16) @(negedge clk);
+    clock_edges = 0;
+    repeat (384) @(negedge clk);
+    if (clock_edges != 0) begin
+      $display("FAIL %s: %0d gated clock edges while idle after the abort", label, clock_edges);
+      failures++;
+    end
+  endtask
+
+  // an abort at every point of the model's list, each followed by the whole solve from the start word alone
+  task automatic abort_sweep_check();
+    string prefix;
+    int    points;
+    int    start;
+    logic [75:0] problem_words [MAX_LOAD];
+    logic [71:0] status_word;
+    logic [71:0] iterations_word;
+    logic [71:0] trials_word;
+    logic [71:0] pivots_word;
+
+    prefix = {cases, "/", name};
+    for (int i = 0; i < MAX_POINTS * 8; i++) begin
+      abort_table[i] = 'x;
+    end
+    $readmemh({prefix, ".abort.hex"}, abort_table);
+    points = 0;
+    while (points < MAX_POINTS - 1 && abort_table[8 * points][71:66] === 6'd0) begin
+      points++;
+    end
+    if (points == 0 || abort_table[8 * points][71:64] !== 8'hFF) begin
+      $display("FAIL %s: abort list unread, or without its end after %0d points", prefix, points);
+      failures++;
+      return;
+    end
+
+    for (int i = 0; i < MAX_LOAD; i++) begin
+      problem_words[i] = 'x;
+    end
+    $readmemh({prefix, ".load.hex"}, problem_words);
+    start = 0;
+    while (start < MAX_LOAD - 1 && problem_words[start][75:64] !== 12'h3FF) begin
+      start++;
+    end
+
+    for (int point = 0; point < points; point++) begin
+      load_words = problem_words;
+      aborted_solve(prefix, point);
+
+      load_words[0] = problem_words[start];
+      load_words[1] = {12'hFFF, 64'h0};
+      run_problem_loaded(prefix);
+      status_word = {8'hF0, 32'h0, 32'hFFFF_FFFF};
+      iterations_word = {8'hF1, 32'h0, 32'hFFFF_FFFF};
+      trials_word = {8'hF2, 32'h0, 32'hFFFF_FFFF};
+      pivots_word = {8'hF3, 32'h0, 32'hFFFF_FFFF};
+      for (int i = 0; i < MAX_RESULT && expected[i][71:64] !== 8'hFF; i++) begin
+        case (expected[i][71:64])
+          8'hF0: status_word = expected[i];
+          8'hF1: iterations_word = expected[i];
+          8'hF2: trials_word = expected[i];
+          8'hF3: pivots_word = expected[i];
+          default: begin
+          end
+        endcase
+      end
+      check_registers($sformatf("%s after abort point %0d", prefix, point), status_word, iterations_word,
+                      trials_word, pivots_word);
+      if (point_visits != points) begin
+        $display("FAIL %s: %0d abort points passed in the whole solve, the model lists %0d", prefix,
+                 point_visits, points);
+        failures++;
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases";
@@ -290,6 +501,7 @@ module tb_core;
     if (!$value$plusargs("timeout=%d", timeout)) begin
       timeout = 2000000;
     end
+    abort_sweep = $test$plusargs("abort_sweep");
     failures = 0;
     words_checked = 0;
     repeat (5) @(negedge clk);
@@ -299,6 +511,8 @@ module tb_core;
     count_file = $fopen({cases, "/", name, ".count.hex"}, "r");
     if (reset_after > 0) begin
       reset_check();
+    end else if (abort_sweep) begin
+      abort_sweep_check();
     end else if (drop_after > 0) begin
       run_problem({cases, "/", name});
       if (status[5] !== 1'b1) begin
