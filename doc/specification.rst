@@ -255,8 +255,10 @@ Results
 
 On CONVERGED, ITERATION_LIMIT and LINE_SEARCH_FAILED the engine sends z(k, i)
 for k = 0 to N-1 and i = 0 to nz-1, in that order, and then the status words.
-On ABORTED and INVALID it sends the status words alone. The word formats are
-given in the interface manual.
+On ABORTED and INVALID it sends the status words alone. The words leave only
+once every operation already issued has finished and its flags are in STATUS,
+so after an abort the phase before the abort point has run whole. The word
+formats are given in the interface manual.
 
 Reference model
 ---------------
