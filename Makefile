@@ -1,9 +1,10 @@
 DESIGN ?= arborg_qpe
 
 # grade
-# GRADE=160 selects the 160 MHz grade of the engine: the release 1.1 function (the patched RTL), laid out
-# afresh in the outline and pins of the 140 MHz macro against constraints written from the 140 MHz ones
-# with the grade's periods (scripts/grade_sdc.py).
+# GRADE=140 (the default) selects the 140 MHz macro, GRADE=160 the 160 MHz grade of the engine in the same
+# outline and pins against constraints written from the 140 MHz ones with the grade's periods
+# (scripts/grade_sdc.py), and GRADE=l2 the two-lane derivative. Each is laid out from release 1.4's
+# sources: the RTL and testbenches with the engine-ID patches (eco/), and the grade's or derivative's own.
 GRADE ?= 140
 GRADE_CLK_NS := 6.25
 GRADE_ACLK_NS := 12.5
@@ -25,21 +26,30 @@ GRADE_FLOW_FILES :=
 GRADE_PLACE_FILES :=
 GRADE_ECO_FILES :=
 GRADE_ROUTE_FILES :=
-ifeq ($(GRADE),160)
+ifeq ($(GRADE),140)
+# The macro's layout runs at 8 threads whatever NUM_CORES says, since the placer's and router's results
+# depend on the count; its runs repeat exactly at that count.
+override NUM_CORES := 8
+FLOW_CONFIG := flow/config_140.mk
+GRADE_FLOW_FILES := flow/config_140.mk flow/outline_macro.tcl
+GRADE_PLACE_FILES := flow/reset_tree.tcl
+GRADE_ECO_FILES := flow/eco_140.mk tools/hooks/eco_repair.tcl
+GRADE_ROUTE_FILES := flow/route_140.mk
+else ifeq ($(GRADE),160)
 # The grade's layout runs at 8 threads whatever NUM_CORES says, since the placer's and router's results
 # depend on the count; its runs repeat exactly at that count.
 override NUM_CORES := 8
 DESIGN_JSON ?= designs/arborg_qpe_160.json
 BUILD ?= $(GRADE_BUILD)
 FLOW_CONFIG := flow/config_160.mk
-GRADE_FLOW_FILES := flow/config_160.mk flow/outline_160.tcl
+GRADE_FLOW_FILES := flow/config_160.mk flow/outline_macro.tcl
 GRADE_PLACE_FILES := flow/reset_tree.tcl
 GRADE_ECO_FILES := flow/eco_160.mk tools/hooks/eco_repair.tcl
 GRADE_ROUTE_FILES := flow/route_160.mk
 else ifeq ($(GRADE),l2)
-# GRADE=l2 selects the two-lane derivative (release 1.3): the release 1.1 function with LANES = 2, at
-# 140 MHz against the 140 MHz macro's constraints, in an outline of its own and with spare cells. Its
-# layout runs at 8 threads, as the grade's does.
+# The two-lane derivative: the macro's function with LANES = 2, at 140 MHz against the 140 MHz macro's
+# constraints, in an outline of its own and with spare cells. Its layout runs at 8 threads, as the
+# grade's does.
 override NUM_CORES := 8
 DESIGN_JSON ?= designs/arborg_qpe_l2.json
 BUILD ?= $(L2_BUILD)
@@ -48,7 +58,7 @@ GRADE_FLOW_FILES := flow/config_l2.mk $(L2_FLOW_FILES)
 GRADE_PLACE_FILES := flow/reset_tree.tcl $(L2_PLACE_FILES)
 GRADE_ECO_FILES := $(L2_ECO_FILES)
 GRADE_ROUTE_FILES := $(L2_ROUTE_FILES)
-else ifneq ($(GRADE),140)
+else
 $(error GRADE is 140, 160 or l2)
 endif
 
@@ -70,78 +80,53 @@ ORFS_REPORTS = $(abspath $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base)
 STAMPS := $(BUILD)/stamps
 
 # release
-# Release 1.1 is the release 1.0 database with the engine-ID ECO (eco/). Both stay buildable: RELEASE=1.0
-# takes the views, the sign-off, the hand-off package and the pair from the 1.0 database alone. Release 1.2
-# adds the 160 MHz grade (GRADE=160); its 140 MHz macro is release 1.1's. Release 1.3 adds the two-lane
-# derivative (GRADE=l2) and keeps the other two products as they are.
-RELEASE ?= 1.3
-ECO_BUILD := build/arborg_qpe_eco
+# This commit builds release 1.4: the 140 MHz macro, the 160 MHz grade and the two-lane derivative.
+# Releases 1.0 to 1.3 build from their tags (v1.0 to v1.3).
+RELEASE ?= 1.4
+ifneq ($(RELEASE),1.4)
+$(error this commit builds release 1.4; release $(RELEASE) builds from its tag v$(RELEASE))
+endif
+PACKAGE_RELEASE := 1.4
 QPE_FUNC_SDC := constraints/arborg_qpe.func.sdc
 PAIR_FUNC_SDC := constraints/arborg_pair.func.sdc
 ifeq ($(GRADE),l2)
-ifneq ($(RELEASE),1.3)
-$(error the two-lane derivative belongs to release 1.3)
-endif
-PACKAGE_RELEASE := 1.3
 QPE_BUILD := $(L2_BUILD)
 QPE_CONFIG := signoff/arborg_qpe_l2.toml
 QPE_NAME := arborg_qpe_l2
-QPE_SIGNOFF := build/signoff/$(QPE_NAME)
 HANDOFF := build/handoff/arborg_qpe_l2
 PAIR_BUILD := build/arborg_pair_l2
 PAIR_DESIGN_JSON := designs/arborg_pair_l2.json
 PAIR_CONFIG := signoff/arborg_pair_l2.toml
 PAIR_NAME := arborg_pair_l2
-PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
 else ifeq ($(GRADE),160)
-ifeq ($(filter 1.2 1.3,$(RELEASE)),)
-$(error the 160 MHz grade belongs to releases 1.2 and 1.3)
-endif
-PACKAGE_RELEASE := 1.2
 QPE_BUILD := $(GRADE_BUILD)
 QPE_CONFIG := signoff/arborg_qpe_160.toml
 QPE_NAME := arborg_qpe_160
-QPE_SIGNOFF := build/signoff/$(QPE_NAME)
 QPE_FUNC_SDC := $(GRADE_SDC)
 HANDOFF := build/handoff/arborg_qpe_160
 PAIR_BUILD := build/arborg_pair_160
 PAIR_DESIGN_JSON := designs/arborg_pair_160.json
 PAIR_CONFIG := signoff/arborg_pair_160.toml
 PAIR_NAME := arborg_pair_160
-PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
 PAIR_FUNC_SDC := $(GRADE_PAIR_SDC)
-else ifeq ($(RELEASE),1.0)
-PACKAGE_RELEASE := 1.0
+else
 QPE_BUILD := $(BUILD)
 QPE_CONFIG := signoff/arborg_qpe.toml
 QPE_NAME := arborg_qpe
-QPE_SIGNOFF := build/signoff/$(QPE_NAME)
 HANDOFF := build/handoff/arborg_qpe
 PAIR_BUILD := build/arborg_pair
 PAIR_DESIGN_JSON := designs/arborg_pair.json
 PAIR_CONFIG := signoff/arborg_pair.toml
 PAIR_NAME := arborg_pair
-PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
-else ifneq ($(filter 1.1 1.2 1.3,$(RELEASE)),)
-PACKAGE_RELEASE := 1.1
-QPE_BUILD := $(ECO_BUILD)
-QPE_CONFIG := signoff/arborg_qpe_eco.toml
-QPE_NAME := arborg_qpe-eco
-QPE_SIGNOFF := build/signoff/$(QPE_NAME)
-HANDOFF := build/handoff/arborg_qpe_eco
-PAIR_BUILD := build/arborg_pair_eco
-PAIR_DESIGN_JSON := designs/arborg_pair_eco.json
-PAIR_CONFIG := signoff/arborg_pair_eco.toml
-PAIR_NAME := arborg_pair-eco
-PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
-else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
 endif
+QPE_SIGNOFF := build/signoff/$(QPE_NAME)
+PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
 
 include tools/tools.mk
 include model/model.mk
 include flow/eco.mk
 include $(filter %.mk,$(GRADE_ECO_FILES))
+include eco/sources.mk
 
 # Each stage is keyed on the content of its inputs and on the key of the stage before it, so that a
 # changed file reruns its own stage and those after it, whatever the file dates say.
@@ -156,7 +141,7 @@ SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES) $(GRADE_CLK_NS) $(GRADE_ACLK_NS),
 else ifeq ($(GRADE),l2)
 SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES),$(L2_PATCHES) $(L2_SOURCE_FILES) $(SDC) $(SYNTH_INPUTS))
 else
-SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES),$(RTL_FILES) $(SDC) $(SYNTH_INPUTS))
+SYNTH_KEY := $(call key,$(DESIGN) $(RTL_FILES),$(ECO_PATCHES) $(ECO_SOURCE_FILES) $(SDC) $(SYNTH_INPUTS))
 endif
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/config.mk $(GRADE_FLOW_FILES) flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl)
@@ -179,10 +164,10 @@ FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 ci:
 	bash scripts/ci.sh
 
-# every product to GDS, the sign-off command and the project's own checks: release 1.3 (the three
-# products, or the one that GRADE names), or RELEASE=1.2, RELEASE=1.1 or RELEASE=1.0
+# every product to GDS, the sign-off command and the project's own checks: the three products of release
+# 1.4, or the one that GRADE names
 signoff:
-	RELEASE=$(RELEASE) $(if $(filter command line,$(origin GRADE)),PRODUCTS=$(GRADE)) bash scripts/signoff.sh
+	$(if $(filter command line,$(origin GRADE)),PRODUCTS=$(GRADE)) bash scripts/signoff.sh
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/pdn-$(PDN_KEY)
@@ -201,7 +186,7 @@ ci-flow:
 
 # synthesis
 $(STAMPS)/synth-$(SYNTH_KEY): | $(if $(filter 160,$(GRADE)),$(GRADE_SRC)/key-$(GRADE_SOURCE_KEY) $(GRADE_SDC)) \
-  $(if $(filter l2,$(GRADE)),$(L2_SRC)/key-$(L2_SOURCE_KEY))
+  $(if $(filter l2,$(GRADE)),$(L2_SRC)/key-$(L2_SOURCE_KEY)) $(if $(filter 140,$(GRADE)),$(ECO_SRC)/key-$(ECO_SOURCE_KEY))
 	rm -f $(STAMPS)/synth-*
 	$(call run_synth,$(BUILD)/synth)
 	cp $(BUILD)/synth/synth.v $(BUILD)/synth.v
@@ -336,8 +321,8 @@ readme-picture: final
 	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
 
 # checks
-# The placed layout, or the final layout of an ECO, which adds cells to the release 1.0 layout.
-FLOORPLAN_DEF ?= $(if $(filter 1.0,$(RELEASE)),$(BUILD)/placed.def,$(QPE_BUILD)/final.def)
+# the final layout, or with FLOORPLAN_DEF the placed one
+FLOORPLAN_DEF ?= $(QPE_BUILD)/final.def
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --floorplan-def $(BUILD)/floorplan.def \
 	  --config $(FLOW_CONFIG) --scan-report $(BUILD)/scan_replace.rpt
@@ -363,8 +348,7 @@ scan-sim: final
 equivalence: place
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/placed.v,$(BUILD)/synth/stages)
 
-# the final netlist against the RTL, directly: it ends EQUIVALENT on the 160 MHz grade, whose repairs swap no
-# pins (on the 140 MHz macro's routed netlist it ends undecided; eco-equivalence goes through a copy)
+# the final netlist against the RTL, directly
 final-equivalence: final
 	$(call run_equivalence,$(BUILD)/final_equivalence,$(BUILD)/final.v,$(BUILD)/synth/stages)
 
@@ -375,5 +359,4 @@ include scripts/checks.mk
 include tools/pair.mk
 include flow/pair/pair.mk
 include scripts/handoff.mk
-include eco/engine_id.mk
 include grade/mixed.mk

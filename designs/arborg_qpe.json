@@ -1,22 +1,22 @@
 {
   "top": "arborg_qpe",
   "files": [
-    "rtl/qpe_core_pkg.sv",
-    "rtl/qpe_clock_gate.sv",
-    "rtl/qpe_sync.sv",
-    "rtl/qpe_sram_256x64.sv",
-    "rtl/qpe_fma_lane.sv",
-    "rtl/qpe_divsqrt.sv",
-    "rtl/qpe_clip.sv",
-    "rtl/qpe_operand_net.sv",
-    "rtl/qpe_address_gen.sv",
-    "rtl/qpe_sequencer.sv",
-    "rtl/qpe_core.sv",
-    "rtl/qpe_axi_slave.sv",
-    "rtl/qpe_regs.sv",
-    "rtl/qpe_load_chain.sv",
-    "rtl/qpe_result_chain.sv",
-    "rtl/arborg_qpe.sv"
+    "build/eco/src/rtl/qpe_core_pkg.sv",
+    "build/eco/src/rtl/qpe_clock_gate.sv",
+    "build/eco/src/rtl/qpe_sync.sv",
+    "build/eco/src/rtl/qpe_sram_256x64.sv",
+    "build/eco/src/rtl/qpe_fma_lane.sv",
+    "build/eco/src/rtl/qpe_divsqrt.sv",
+    "build/eco/src/rtl/qpe_clip.sv",
+    "build/eco/src/rtl/qpe_operand_net.sv",
+    "build/eco/src/rtl/qpe_address_gen.sv",
+    "build/eco/src/rtl/qpe_sequencer.sv",
+    "build/eco/src/rtl/qpe_core.sv",
+    "build/eco/src/rtl/qpe_axi_slave.sv",
+    "build/eco/src/rtl/qpe_regs.sv",
+    "build/eco/src/rtl/qpe_load_chain.sv",
+    "build/eco/src/rtl/qpe_result_chain.sv",
+    "build/eco/src/rtl/arborg_qpe.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,8 +46,8 @@
   "bench": {
     "top": "arborg_qpe_tb",
     "files": [
-      "tb/arborg_tb_pkg.sv",
-      "tb/arborg_qpe_tb.sv"
+      "build/eco/src/tb/arborg_tb_pkg.sv",
+      "build/eco/src/tb/arborg_qpe_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -9,9 +9,9 @@ export FUNCTIONAL_SDC = $(SDC_FILE)
 
 # outline
 # The outline of the 140 MHz macro, 1,270.08 x 1,905.12 um, in place of one sized from the netlist.
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline_160.tcl
-export GRADE_CORE_WIDTH = 1270.08
-export GRADE_CORE_HEIGHT = 1905.12
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline_macro.tcl
+export MACRO_CORE_WIDTH = 1270.08
+export MACRO_CORE_HEIGHT = 1905.12
 
 # core reset
 # The core reset is built as a balanced tree after global placement (flow/reset_tree.tcl), in place of the

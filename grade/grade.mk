@@ -1,8 +1,8 @@
 # release 1.2: sources and constraints of the 160 MHz grade
 
-# The grade's RTL and testbench are release 1.1's: the frozen sources with the engine-ID patches, and then
+# The grade's RTL and testbench are the 140 MHz macro's: the sources with the engine-ID patches, and then
 # the grade's own RTL patches (grade/rtl_*.patch), each with a timing report as its reason. They apply to a
-# copy, so that the frozen sources stay as releases 1.0 and 1.1 were built from them.
+# copy.
 GRADE_PATCHES := eco/engine_id_rtl.patch eco/engine_id_tb.patch $(sort $(wildcard grade/rtl_*.patch))
 GRADE_SRC := build/grade160/src
 GRADE_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv))
@@ -30,12 +30,12 @@ $(GRADE_SDC_DIR)/%_160.func.sdc: constraints/%.func.sdc scripts/grade_sdc.py
 	  --clk $(GRADE_CLK_NS) --aclk $(GRADE_ACLK_NS) --source-clk $(SOURCE_CLK_NS) --source-aclk $(SOURCE_ACLK_NS)
 	mv $@.part $@
 
-# The grade's netlist proved against release 1.1's RTL, the placed one by default and the final one with
-# GRADE_FUNCTION_NETLIST=build/arborg_qpe_160/final.v. The grade's layout is proved against the grade's own
-# RTL by sign-off's rtl and equiv checks and make final-equivalence; this proof shows in addition that the
-# grade's RTL patches keep release 1.1's function at every port and memory pin.
+# The grade's netlist proved against the 140 MHz macro's RTL, the placed one by default and the final one
+# with GRADE_FUNCTION_NETLIST=build/arborg_qpe_160/final.v. The grade's layout is proved against the
+# grade's own RTL by sign-off's rtl and equiv checks and make final-equivalence; this proof shows in
+# addition that the grade's RTL patches keep the macro's function at every port and memory pin.
 GRADE_REFERENCE_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  designs/arborg_qpe_eco.json)
+  designs/arborg_qpe.json)
 
 .PHONY: grade-function grade-function-proof
 

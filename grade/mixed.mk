@@ -3,9 +3,9 @@
 # a 140 MHz engine runs at. The 160 MHz grade's views are read under the cell name arborg_qpe_160. The
 # report is kept when timing fails; only a session that ends without a verdict fails the rule.
 MIXED := build/mixed_chains
-MIXED_140 := build/handoff/arborg_qpe_eco
+MIXED_140 := build/handoff/arborg_qpe
 MIXED_160 := build/handoff/arborg_qpe_160
-MIXED_PAIR := build/arborg_pair_eco
+MIXED_PAIR := build/arborg_pair
 MIXED_ORDERS := 140_160 160_140
 
 .PHONY: mixed-chain-timing

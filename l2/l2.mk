@@ -1,10 +1,9 @@
 # release 1.3: sources of the two-lane derivative
 
-# The derivative's RTL and testbench are release 1.1's: the frozen sources with the engine-ID patches, and
+# The derivative's RTL and testbench are the 140 MHz macro's: the sources with the engine-ID patches, and
 # then the derivative's own RTL patches (l2/rtl_*.patch). The first sets the engine's LANES parameter to 2
 # as its default, since the locked testbench overrides no parameter; any further one has a timing report
-# as its reason. They apply to a copy, so that the frozen sources stay as releases 1.0 to 1.2 were built
-# from them.
+# as its reason. They apply to a copy.
 L2_PATCHES := eco/engine_id_rtl.patch eco/engine_id_tb.patch $(sort $(wildcard l2/rtl_*.patch))
 L2_SRC := build/l2/src
 L2_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv))

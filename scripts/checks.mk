@@ -53,18 +53,11 @@ edge-report: final
 	$(PYTHON_EXE) scripts/edge_report.py --gds $(QPE_BUILD)/final.gds --top $(DESIGN) --width 1270.08 --height 1905.12 \
 	  --macro $(SRAM_NAME)
 
-# what the chip top sees change between the two releases' abstracts and Liberty views
-.PHONY: view-diff
-view-diff:
-	$(MAKE) --no-print-directory views RELEASE=1.0
-	$(MAKE) --no-print-directory views RELEASE=1.1
-	$(PYTHON) scripts/view_diff.py --before $(BUILD)/views --after $(ECO_BUILD)/views
-
 # Antenna ratios of the engine's stream with no credit for diodes or drivers, as a chip top sees the nets
 # that cross the macro's edge; seen to fail first on a stream with one unprotected long wire.
 ANTENNA_WORK := $(QPE_BUILD)/antenna_strict
 .PHONY: antenna-strict
-antenna-strict: $(if $(filter 1.0,$(RELEASE)),final,$(ECO_BUILD)/final.gds)
+antenna-strict: final
 	rm -rf $(ANTENNA_WORK) && mkdir -p $(ANTENNA_WORK)/long_wire
 	$(PYTHON_EXE) tests/antenna/long_wire.py $(ANTENNA_WORK)/long_wire/long_wire.gds
 	if $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_WORK)/long_wire/long_wire.gds --top antenna_long_wire \

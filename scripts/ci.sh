@@ -46,23 +46,18 @@ step unit-interfaces bash tests/unit/interfaces/run.sh all elaborate
 step unit-core bash tests/unit/core/run.sh verilator 1
 step unit-core-lanes2 bash tests/unit/core/run.sh verilator 2
 
-# testbench on the RTL, both levels
-step signoff-arborg_qpe signoff_step "$logs/signoff-arborg_qpe" signoff/arborg_qpe.toml --only lock,design,bench,mutants,coverage
-step signoff-arborg_pair signoff_step "$logs/signoff-arborg_pair" signoff/arborg_pair.toml --only lock,design,bench
-
-# testbenches of release 1.1 on the patched RTL
+# the 140 MHz macro's sources, and the testbench on its RTL at both levels
 step eco-sources make eco-sources
-step signoff-arborg_qpe-eco signoff_step "$logs/signoff-arborg_qpe-eco" signoff/arborg_qpe_eco.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci-eco
-step signoff-arborg_pair-eco signoff_step "$logs/signoff-arborg_pair-eco" signoff/arborg_pair_eco.toml \
-  --only lock,design,bench --out build/signoff/ci-pair-eco
+step signoff-arborg_qpe signoff_step "$logs/signoff-arborg_qpe" signoff/arborg_qpe.toml --only lock,design,bench,mutants,coverage
+step signoff-arborg_pair signoff_step "$logs/signoff-arborg_pair" signoff/arborg_pair.toml --only lock,design,bench \
+  --out build/signoff/ci-pair
 
-# flow through global placement, then equivalence
+# the macro's flow through global placement, then equivalence
 step flow make ci-flow
 step equivalence make equivalence
 
 # the 160 MHz grade: its constraints and sources, the locked testbench on its RTL, its synthesis and
-# placement with the floorplan check, and its placed netlist proved against release 1.1's RTL
+# placement with the floorplan check, and its placed netlist proved against the 140 MHz macro's RTL
 step grade-sdc-check bash tests/grade/run.sh sdc
 step grade-sources make grade-sources grade-sdc GRADE=160
 step signoff-arborg_qpe_160 signoff_step "$logs/signoff-arborg_qpe_160" signoff/arborg_qpe_160.toml \
@@ -79,19 +74,8 @@ step l2-flow make ci-flow GRADE=l2
 step spare-list-check sh tests/spares/run.sh
 step handoff-sdc-check sh tests/handoff/run.sh
 
-# release 1.0 layout to GDS and the release 1.1 ECO on it, with the project's clock and scan checks on the
-# ECO's layout and sign-off's timing and frozen checks
-step layout make final
-step eco-layout make eco-layout build/arborg_qpe_eco/final.gds
-step eco-floorplan-check make check-floorplan
-step clock-report make clock-report
-step ir-sources make ir-sources
-step scan-shift make scan-sim
-step timing-arborg_qpe-eco signoff_step "$logs/timing-arborg_qpe-eco" signoff/arborg_qpe_eco.toml \
-  --only slack,electrical,clocks,parasitics,frozen --out build/signoff/ci-timing
-
 # the grade's outline and pins against the 140 MHz macro's
-step grade-pins bash tests/grade/run.sh pins build/arborg_qpe/final.def build/arborg_qpe_160/placed.def
+step grade-pins bash tests/grade/run.sh pins build/arborg_qpe/placed.def build/arborg_qpe_160/placed.def
 
 # constraints and taps before routing
 step early-arborg_qpe signoff_step "$logs/early-arborg_qpe" signoff/arborg_qpe.toml --early build/arborg_qpe/placed.def
@@ -99,11 +83,8 @@ step early-arborg_qpe_160 signoff_step "$logs/early-arborg_qpe_160" signoff/arbo
   --early build/arborg_qpe_160/placed.def
 step early-arborg_qpe_l2 signoff_step "$logs/early-arborg_qpe_l2" signoff/arborg_qpe_l2.toml \
   --early build/arborg_qpe_l2/placed.def
-step netlist-arborg_pair make pair-synth RELEASE=1.0
+step netlist-arborg_pair make pair-synth
 step early-arborg_pair signoff_step "$logs/early-arborg_pair" signoff/arborg_pair.toml --early build/arborg_pair/synth.v
-step netlist-arborg_pair-eco make pair-synth
-step early-arborg_pair-eco signoff_step "$logs/early-arborg_pair-eco" signoff/arborg_pair_eco.toml \
-  --early build/arborg_pair_eco/synth.v
 step netlist-arborg_pair_l2 make pair-synth GRADE=l2
 step early-arborg_pair_l2 signoff_step "$logs/early-arborg_pair_l2" signoff/arborg_pair_l2.toml \
   --early build/arborg_pair_l2/synth.v

@@ -6,20 +6,15 @@ cd "$(dirname "$0")/.."
 logs=build/signoff-run
 mkdir -p "$logs"
 
-# Release 1.1 is the release 1.0 database with the engine-ID ECO; RELEASE=1.0 signs off that database alone.
-# Release 1.2 is release 1.1's 140 MHz macro and the 160 MHz grade, PRODUCTS="140 160", and release 1.3
-# adds the two-lane derivative, PRODUCTS="140 160 l2". Each product runs its own sequence of steps, and
-# the products run side by side.
-export RELEASE=${RELEASE:-1.3}
-case $RELEASE in
-  1.0 | 1.1) products=140 ;;
-  1.2) products=${PRODUCTS:-140 160} ;;
-  1.3) products=${PRODUCTS:-140 160 l2} ;;
-  *)
-    echo "RELEASE is 1.0, 1.1, 1.2 or 1.3, not $RELEASE"
-    exit 1
-    ;;
-esac
+# Release 1.4 is the 140 MHz macro, the 160 MHz grade and the two-lane derivative, PRODUCTS="140 160 l2".
+# Each product runs its own sequence of steps, and the products run side by side. Earlier releases build
+# from their tags.
+export RELEASE=${RELEASE:-1.4}
+if [ "$RELEASE" != 1.4 ]; then
+  echo "this commit builds release 1.4; release $RELEASE builds from its tag v$RELEASE"
+  exit 1
+fi
+products=${PRODUCTS:-140 160 l2}
 echo "release $RELEASE, products: $products"
 
 # One product's steps. Each step's log is build/signoff-run/[160-]NAME.log, and the product's tally goes
@@ -60,29 +55,24 @@ run_product() {
     make GRADE="$grade" "$@"
   }
 
-  case $RELEASE/$grade in
-    1.0/140)
+  case $grade in
+    140)
       qpe=build/arborg_qpe
       qpe_config=signoff/arborg_qpe.toml
       pair_config=signoff/arborg_pair.toml
       ;;
-    1.1/140 | 1.2/140 | 1.3/140)
-      qpe=build/arborg_qpe_eco
-      qpe_config=signoff/arborg_qpe_eco.toml
-      pair_config=signoff/arborg_pair_eco.toml
-      ;;
-    1.3/l2)
+    l2)
       qpe=build/arborg_qpe_l2
       qpe_config=signoff/arborg_qpe_l2.toml
       pair_config=signoff/arborg_pair_l2.toml
       ;;
-    1.2/160 | 1.3/160)
+    160)
       qpe=build/arborg_qpe_160
       qpe_config=signoff/arborg_qpe_160.toml
       pair_config=signoff/arborg_pair_160.toml
       ;;
     *)
-      echo "no product $grade in release $RELEASE"
+      echo "no product $grade in release 1.4"
       return 1
       ;;
   esac
@@ -91,17 +81,12 @@ run_product() {
   pair_name=$(basename "$pair_config" .toml)
 
   if [ "$grade" = 140 ]; then
-    # arborg_qpe to GDS: the release 1.0 database, then from 1.1 on the ECO on it and its proof against the
-    # patched RTL
+    # the macro to GDS from its own synthesis, its final netlist proved against its RTL
     step layout mk final
-    if [ "$RELEASE" != 1.0 ]; then
-      step release-1.0-database mk eco-start-check
-      step eco mk eco-layout build/arborg_qpe_eco/final.gds eco-synth
-      step eco-equivalence mk eco-equivalence
-    fi
+    step final-equivalence mk final-equivalence
   elif [ "$grade" = 160 ]; then
-    # the grade to GDS from its own synthesis, its final netlist proved against its RTL and against
-    # release 1.1's
+    # the grade to GDS from its own synthesis, its final netlist proved against its RTL and against the
+    # 140 MHz macro's
     step layout mk final
     step final-equivalence mk final-equivalence
     step function mk grade-function GRADE_FUNCTION_NETLIST=build/arborg_qpe_160/final.v
@@ -124,9 +109,6 @@ run_product() {
   step reset-check mk reset-check CHECK_NETLIST="$qpe/final.v"
   step power-ratio mk power-ratio CHECK_NETLIST="$qpe/final.v" CHECK_SPEF="$qpe/final_report.spef"
   step liberty-against-sta mk check-views
-  if [ "$RELEASE" != 1.0 ] && [ "$grade" = 140 ]; then
-    step view-diff mk view-diff
-  fi
   if [ "$grade" = l2 ]; then
     step memory-paths mk memory-paths
   fi
@@ -163,7 +145,7 @@ wait
 # where both grades are built, their chain timing when they abut in one row
 total_failed=0
 total_passed=0
-if [ "$RELEASE" != 1.0 ] && [ "$RELEASE" != 1.1 ] && [[ " $products " == *" 140 "* ]] && [[ " $products " == *" 160 "* ]]; then
+if [[ " $products " == *" 140 "* ]] && [[ " $products " == *" 160 "* ]]; then
   start=$SECONDS
   if make mixed-chain-timing > "$logs/mixed-chain-timing.log" 2>&1; then
     total_passed=1
