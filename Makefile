@@ -123,6 +123,7 @@ QPE_SIGNOFF := build/signoff/$(QPE_NAME)
 PAIR_SIGNOFF := build/signoff/$(PAIR_NAME)
 
 include tools/tools.mk
+include tools/equivalence.mk
 include model/model.mk
 include flow/eco.mk
 include $(filter %.mk,$(GRADE_ECO_FILES))
@@ -348,9 +349,9 @@ scan-sim: final
 equivalence: place
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/placed.v,$(BUILD)/synth/stages)
 
-# the final netlist against the RTL, directly
+# the final netlist against the RTL, by way of a copy with the routed repair's pin swaps put back
 final-equivalence: final
-	$(call run_equivalence,$(BUILD)/final_equivalence,$(BUILD)/final.v,$(BUILD)/synth/stages)
+	$(call run_routed_equivalence,$(BUILD)/final_equivalence,$(BUILD)/final.v,$(BUILD)/placed.v,$(BUILD)/synth/stages)
 
 clean-flow:
 	rm -rf $(BUILD)

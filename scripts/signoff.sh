@@ -85,16 +85,16 @@ run_product() {
     step layout mk final
     step final-equivalence mk final-equivalence
   elif [ "$grade" = 160 ]; then
-    # the grade to GDS from its own synthesis, its final netlist proved against its RTL and against the
-    # 140 MHz macro's
+    # the grade to GDS from its own synthesis, its final netlist proved against its RTL, and the copy of it
+    # that that proof holds equal to it against the 140 MHz macro's RTL
     step layout mk final
     step final-equivalence mk final-equivalence
-    step function mk grade-function GRADE_FUNCTION_NETLIST=build/arborg_qpe_160/final.v
+    step function mk grade-function GRADE_FUNCTION_NETLIST=build/arborg_qpe_160/final_equivalence/prepared.v
   else
-    # the derivative to GDS from its own synthesis, its placed netlist, spare cells in, proved against its
+    # the derivative to GDS from its own synthesis, its final netlist, spare cells in, proved against its
     # RTL, and its spare cells listed and checked
     step layout mk final
-    step placed-equivalence mk equivalence
+    step final-equivalence mk final-equivalence
     step spare-cells mk spare-cells
   fi
   step views mk views
