@@ -8,17 +8,16 @@ between them. The host drives the load chain into the west end of the row and
 reads the result chain from the same end. The macro is 1,270.08 um wide and
 1,905.12 um high, in the R0 orientation only.
 
-Figures in these notes come from the layout of the release run (run record
-Release) unless a section names another run; those of the 160 MHz grade come
-from the release run of 1.2 (run record The 160 MHz grade).
+Figures in these notes come from the layouts of release 1.4 (run record
+Settled result words and release 1.4) unless a section names another run.
 
 Hand-off package
 ----------------
 
 ``make handoff`` builds the package that the chip top reads, from the
-engine's signed-off layout. The package of release 1.1 goes into
-build/handoff/arborg_qpe_eco, and ``make handoff RELEASE=1.0`` builds that of
-release 1.0 into build/handoff/arborg_qpe. A package is built only from a
+engine's signed-off layout, into build/handoff/arborg_qpe for the 140 MHz
+macro, build/handoff/arborg_qpe_160 for the 160 MHz grade (GRADE=160) and
+build/handoff/arborg_qpe_l2 for the two-lane derivative (GRADE=l2). A package is built only from a
 layout whose whole sign-off run passed, and the stream in it is the one that
 sign-off checked.
 
@@ -156,8 +155,8 @@ the die edge, and a negative figure is a shape that reaches past the edge.
      - -0.22
      - -0.22
    * - Metal2 (north and south pins)
-     - 0.32
-     - 0.38
+     - 0.31
+     - 0.20
      - -0.14
      - -0.14
    * - Metal3 (chain pins)
@@ -176,7 +175,7 @@ the die edge, and a negative figure is a shape that reaches past the edge.
      - -0.31
      - -0.31
    * - TopMetal1 (straps and routing)
-     - 2.85
+     - 2.92
      - 2.40
      - -0.63
      - -0.63
@@ -261,12 +260,11 @@ south edge, and sign-off feeds the macro's static IR analysis at exactly
 those crossings (425 points on each net).
 
 The macro's static IR-drop share is 2% of the supply, with 1% left for the
-chip's grid down to the TopMetal1 pins. At the crossings the drop is 0.066%
-on VDD and 0.076% on VSS at 44.06 mW, sign-off's power on the workload run
+chip's grid down to the TopMetal1 pins. At the crossings the drop is 0.082%
+on VDD and 0.079% on VSS at 44.12 mW, sign-off's power on the workload run
 at the typical corner. Idle, with every clock gate closed, the standard cells
-take 4.18 mW against 32.42 mW at full load (12.89%, ``make power-ratio`` in
-the release run), and the memories add 2.07 mW at full load by the same
-run.
+take 4.26 mW against 32.52 mW at full load (13.09%, ``make power-ratio``),
+and the memories add 2.07 mW at full load by the same run.
 
 Scan
 ----
@@ -289,61 +287,27 @@ From release 1.1, firmware reads the strap in CONFIG[9:8] on each macro's
 own AXI4-Lite slave, which shows a wrong strap or two slaves swapped in the
 fabric before a problem is sent. Release 1.0 reads 0 there.
 
-Release 1.1 against release 1.0
+Release 1.4 against release 1.3
 -------------------------------
 
-Release 1.1 is the 1.0 layout with six added cells and the 22 nets that join
-them routed again, so a chip top built on the 1.0 package keeps its
-floorplan, pins, straps, abutment and edge distances. ``make view-diff``
-compares the abstracts and Liberty views of the two releases. In the build of
-the release run of 1.1 (commit 48d2d97) it found the following, as in the
-earlier run on d515a19. The netlists and constraints
-were compared with those of the 1.0 package from a run of ``make signoff
-RELEASE=1.0`` on commit d515a19 (run record Engine-ID ECO); the
-streams were not compared shape by shape.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - File
-     - Change from 1.0 to 1.1
-   * - arborg_qpe.gds
-     - six cells near the AXI4-Lite read path and the wires of 22 nets, all
-       inside the west 520 um, none on TopMetal1 or TopMetal2; the edge
-       distances above are unchanged
-   * - arborg_qpe.lef
-     - the same pins and shapes, with supply pins listed first; obstructions
-       on Metal2 to Metal5 differ inside the west 600 um where the new wires
-       run
-   * - arborg_qpe.pins
-     - identical
-   * - arborg_qpe_*.lib
-     - setup and hold arcs from engine_id[1:0] to aclk; a later setup
-       requirement for s_axi_arvalid (0.81 ns against -0.54 ns at slow),
-       s_axi_araddr (up to 0.27 ns more) and engine_id against clk (0.30 ns
-       more at slow, with a hold requirement 0.26 ns less); 66 tables at slow
-       change by more than 5 ps
-   * - arborg_qpe.v, arborg_qpe.pg.v
-     - the six cells added, every other instance the same by name and cell
-   * - arborg_qpe.func.sdc, arborg_qpe.shift.sdc
-     - identical but for the first line, which names the database they
-       were resolved on
-   * - arborg_qpe_*.spef
-     - extracted again by sign-off, with the 22 rewired nets
-   * - manifest.json
-     - release 1.1
-
-engine_id is a strap, so its new arcs to aclk matter only where the top
-times the strap as a signal. Sign-off of release 1.1 meets the AXI4-Lite port
-budget of 7.1 ns with the later requirement of s_axi_arvalid.
+Release 1.4 lays each product out afresh, so every file of each package is
+new: the stream, the abstract's obstructions, the Liberty views, the netlists,
+the SPEF and the manifest, which names release 1.4. What a chip top depends on
+stays: the cell name, ports, outline, pin order, offsets and layers of each
+product equal release 1.3's (scripts/compare_pins.py on the final DEFs
+against the floorplans of v1.3), and the supply straps, row grid and edge
+rules above are those of the same scripts. The constraints are unchanged. The
+function differs from release 1.3 only in the timing of an aborted solve's
+status words: they leave once the operations of the phase before the abort
+point have finished, so the solve's STATUS includes that phase's NONFINITE,
+and no infinity of an aborted solve reaches the next one.
 
 The 160 MHz grade
 -----------------
 
-Release 1.2 adds a second grade of the engine, arborg_qpe at 160 MHz, whose
-package is built by ``make handoff GRADE=160`` into
-build/handoff/arborg_qpe_160; its manifest names release 1.2 and grade 160.
+The second grade of the engine, arborg_qpe at 160 MHz, has its package built
+by ``make handoff GRADE=160`` into build/handoff/arborg_qpe_160; its manifest
+names grade 160.
 The two grades have the same function, the same cell name, and the same
 outline, pins, pin order and offsets, supply straps and edge distances, so
 the chip places either grade in the same site with the same floorplan, and
@@ -354,23 +318,23 @@ the sections above hold for both. What the chip top changes between them:
    :widths: 30 35 35
 
    * - Item
-     - 140 MHz (release 1.1)
-     - 160 MHz (release 1.2)
+     - 140 MHz
+     - 160 MHz
    * - clk, aclk periods
      - 7.142 ns, 14.284 ns
      - 6.25 ns, 12.5 ns
    * - Liberty views
-     - build/handoff/arborg_qpe_eco/arborg_qpe_{slow,typ,fast}.lib
+     - build/handoff/arborg_qpe/arborg_qpe_{slow,typ,fast}.lib
      - build/handoff/arborg_qpe_160/arborg_qpe_{slow,typ,fast}.lib
    * - Full-load power (sign-off, workload run, typical corner)
-     - 44.07 mW
-     - 49.28 mW
+     - 44.12 mW
+     - 49.74 mW
    * - Idle standard-cell power (make power-ratio)
-     - 4.18 mW, 12.90% of 32.42 mW
-     - 4.72 mW, 13.09% of 36.04 mW
+     - 4.26 mW, 13.09% of 32.52 mW
+     - 4.72 mW, 12.94% of 36.46 mW
    * - Clock insertion delay, skew, aclk after clk (make clock-report)
-     - 2.264 ns, 0.334 ns, +0.014 ns
-     - 2.402 ns, 0.289 ns, -0.007 ns
+     - 2.322 ns, 0.350 ns, -0.043 ns
+     - 2.380 ns, 0.322 ns, +0.024 ns
    * - Port budgets
      - chains 2.5 ns, AXI4-Lite and irq 7.1 ns
      - the same absolute budgets
@@ -387,30 +351,28 @@ times the load and result chains of a pair with one engine of each grade, in
 both orders, by the two packages' Liberty views at the 140 MHz row clock,
 every mode and corner: every check passes. With the 140 MHz
 engine to the west and the 160 MHz engine to the east, the worst setup slack
-on the chains is +2.003 ns and the worst hold slack +0.674 ns; in the other
-order +2.463 ns and +0.588 ns (release run of 1.2). So the two grades may abut
+on the chains is +2.632 ns and the worst hold slack +0.702 ns; in the other
+order +1.419 ns and +0.780 ns. So the two grades may abut
 in one row, which then runs at 140 MHz; the pins, straps and edge distances
 are the same, so the seam is the one that the pairs of each grade check.
 
 The two-lane derivative
 -----------------------
 
-Release 1.3 adds the two-lane derivative of the engine, arborg_qpe with
-LANES = 2 at 140 MHz, whose package is built by ``make handoff GRADE=l2`` into
-build/handoff/arborg_qpe_l2; its manifest names release 1.3 and the two-lane
-derivative. It has the function, registers, ports, pin rules, supply straps and
+The two-lane derivative of the engine, arborg_qpe with LANES = 2 at 140 MHz,
+has its package built by ``make handoff GRADE=l2`` into
+build/handoff/arborg_qpe_l2; its manifest names the two-lane derivative. It has the function, registers, ports, pin rules, supply straps and
 edge distances of the 140 MHz macro, and CONFIG[1:0] reads 2. Its outline is
 its own, so it shares no site with the one-lane macro: a row holds four
-derivatives or four one-lane macros, not a mix. Figures come from the release
-run of 1.3 (run record Two-lane derivative).
+derivatives or four one-lane macros, not a mix.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Item
-     - One-lane macro (release 1.1)
-     - Two-lane derivative (release 1.3)
+     - One-lane 140 MHz macro
+     - Two-lane derivative
    * - Outline
      - 1,270.08 x 1,905.12 um
      - 1,395.84 x 2,094.12 um
@@ -427,20 +389,20 @@ run of 1.3 (run record Two-lane derivative).
      - 13.920 to 466.560 um, clk at 466.560, aclk at 446.880
      - 10.560 to 595.680 um, clk at 595.680, aclk at 570.240
    * - Liberty views
-     - build/handoff/arborg_qpe_eco/arborg_qpe_{slow,typ,fast}.lib
+     - build/handoff/arborg_qpe/arborg_qpe_{slow,typ,fast}.lib
      - build/handoff/arborg_qpe_l2/arborg_qpe_{slow,typ,fast}.lib
    * - Full-load power (sign-off, workload run, typical corner)
-     - 44.07 mW
-     - 58.90 mW
+     - 44.12 mW
+     - 58.33 mW
    * - Idle standard-cell power (make power-ratio)
-     - 4.18 mW, 12.90% of 32.42 mW
-     - 4.72 mW, 10.56% of 44.65 mW
+     - 4.26 mW, 13.09% of 32.52 mW
+     - 4.17 mW, 9.45% of 44.12 mW
    * - Full-size iteration, one trial
      - 34,538 cycles, 4.05 iterations per 1 ms
      - 22,525 cycles, 6.22 iterations per 1 ms
    * - Clock insertion delay, skew, aclk after clk (make clock-report)
-     - 2.264 ns, 0.334 ns, +0.014 ns
-     - 2.269 ns, 0.423 ns, -0.044 ns
+     - 2.322 ns, 0.350 ns, -0.043 ns
+     - 2.209 ns, 0.354 ns, +0.020 ns
    * - Spare cells
      - none
      - 630 gates and flops and 210 ties in 70 clusters (arborg_qpe.spares.txt)

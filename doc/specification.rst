@@ -910,6 +910,13 @@ of each of the read data registers of bits 8 and 9. Every 1.0 cell, the clock
 tree, the pins and the outline stay where they are, and only the nets with new
 pins are routed again.
 
+Release 1.2 adds the 160 MHz grade and release 1.3 the two-lane derivative.
+Release 1.4 holds a solve's result words until the engine has settled
+(Results), and every product is laid out afresh from that RTL in the outline
+and pins of its earlier release. The 140 MHz macro then has a layout of its
+own, built as the grade's is, in place of the 1.0 layout with the engine-ID
+ECO.
+
 Two-lane derivative
 -------------------
 

@@ -337,6 +337,33 @@ timer unless a record says otherwise.
      -
      - 0 at both levels of every product
      - 993,900 (two-lane)
+   * - 29-abort-settle, 140 MHz macro, first layout
+     - f40fd71 before flow/eco_repair_140.tcl
+     - final; sign-off slack, electrical, clocks: FAIL (hold, 165 pins over slew at slow)
+     - +0.536, sign-off
+     - 0
+     - -0.037, sign-off
+     -
+     - 0
+     - 701,654
+   * - 29-abort-settle, 140 MHz macro, setup pass before the routed repair
+     - f40fd71
+     - final; sign-off PASS
+     - +0.054, sign-off
+     - 0
+     - +0.064, sign-off
+     -
+     - 0
+     - 706,888
+   * - 29-abort-settle, 160 MHz grade and two-lane derivative, laid out afresh
+     - f40fd71
+     - final; sign-off PASS
+     - +0.095 (160 MHz), +0.152 (two-lane), sign-off
+     - 0
+     - +0.012 (160 MHz), +0.131 (two-lane), sign-off
+     -
+     - 0
+     - 691,938 (160 MHz), 992,470 (two-lane)
 
 Clock figures by layout
 -----------------------
@@ -412,9 +439,12 @@ far the clock trees moved between layouts.
      - 2.269, 2.269
      - 0.423, 0.390
      - -0.044, -0.045
+   * - 29-abort-settle, 140 MHz, 160 MHz and two-lane layouts of release 1.4
+     - 2.322, 2.380, 2.209
+     - 0.350, 0.322, 0.354
+     - -0.043, +0.024, +0.020
 
-runs/signoff.csv holds the main figures of the last whole sign-off run of each level. It is written by
-``signoff run signoff/arborg_qpe.toml --record`` and ``signoff run signoff/arborg_pair.toml --record``,
-and of release 1.1's configurations arborg_qpe-eco and arborg_pair-eco, release 1.2's arborg_qpe_160
-and arborg_pair_160 and release 1.3's arborg_qpe_l2 and arborg_pair_l2 in the same way, and sign-off's
-record check compares each later run against it.
+runs/signoff.csv holds the main figures of the last whole sign-off run of each configuration, written by
+``signoff run CONFIGURATION --record`` (``SIGNOFF_RECORD=1 make signoff``), and sign-off's record check
+compares each later run against it. The rows of arborg_qpe-eco and arborg_pair-eco are those of release
+1.1's ECO, which runs at v1.3.
