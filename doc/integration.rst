@@ -8,8 +8,8 @@ between them. The host drives the load chain into the west end of the row and
 reads the result chain from the same end. The macro is 1,270.08 um wide and
 1,905.12 um high, in the R0 orientation only.
 
-Figures in these notes come from the layouts of release 1.4 (run record
-Settled result words and release 1.4) unless a section names another run.
+Figures in these notes come from the release run of 1.4 (run record Settled
+result words and release 1.4) unless a section names another run.
 
 Hand-off package
 ----------------

@@ -180,3 +180,74 @@ ports or nets, and each reason says so. ``signoff run --only
 parasitics,slack`` on the three pairs then gives OPEN with 9, 10 and 10 failed
 items, each under a row, and no row without a failure. With the
 arborg_pair_160 output-setup row taken out the same run gives SIGNOFF FAIL.
+
+Release run of 1.4
+------------------
+
+A clean clone of commit 968f031, build/ an empty cache folder, empty HOME, the
+locked files beside the checkout, nothing else running but CI on a clean
+clone of f1bed6a for its first 12 minutes:
+
+.. code-block:: text
+
+   release 1.4, products: 140 160 l2
+   PASS layout (264 s)                 PASS 160-layout (230 s)            PASS l2-layout (208 s)
+   PASS final-equivalence (20 s)       PASS 160-final-equivalence (11 s)  PASS l2-final-equivalence (22 s)
+                                       PASS 160-function (15 s)           PASS l2-spare-cells (3 s)
+   PASS signoff-arborg_qpe (2062 s)    PASS 160-signoff-arborg_qpe_160 (2072 s)
+                                                                          PASS l2-signoff-arborg_qpe_l2 (2614 s)
+   PASS signoff-arborg_pair (711 s)    PASS 160-signoff-arborg_pair_160 (693 s)
+                                                                          PASS l2-signoff-arborg_pair_l2 (877 s)
+   PASS mixed-chain-timing (2 s)
+   55 passed, 0 failed
+   real 71m36.016s
+
+   SIGNOFF PASS arborg_qpe, arborg_qpe_160, arborg_qpe_l2: 30 checks each
+   SIGNOFF OPEN arborg_pair (not signed off): 28 passed; open: parasitics, slack; not applicable: frozen, rebuilt, goals, faults
+   SIGNOFF OPEN arborg_pair_160 (not signed off): 28 passed; open: parasitics, slack; not applicable: frozen, rebuilt, goals, faults
+   SIGNOFF OPEN arborg_pair_l2 (not signed off): 28 passed; open: parasitics, slack; not applicable: frozen, rebuilt, goals, faults
+   exit criteria: 6 of 6 met (each package)
+
+The pairs' failed items were 9, 10 and 10, each under one of the narrowed
+rows (29 '[open: tool: ...]' lines), and no row was without a failure.
+Sign-off's lock check passed on all six configurations, and its record check
+on all six against the rows that the development run wrote. The three final
+DEFs equal the development run's byte for byte, so the figures of this record
+and of the README are those of both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Setup
+     - Hold
+     - Insertion, skew
+     - Idle power
+     - Power, IR drop
+   * - 140 MHz macro
+     - +0.054 ns
+     - +0.064 ns
+     - 2.322, 0.350 ns
+     - 13.09%
+     - 44.12 mW, 0.082%
+   * - 160 MHz grade
+     - +0.095 ns
+     - +0.012 ns
+     - 2.380, 0.322 ns
+     - 12.94%
+     - 49.74 mW, 0.110%
+   * - two-lane derivative
+     - +0.152 ns
+     - +0.131 ns
+     - 2.209, 0.354 ns
+     - 9.45%
+     - 58.33 mW, 0.091%
+
+Mutants: data 30 of 30 and control 16 of 20 on both one-lane products
+(survivors control 94, 95, 104 and 111, as in release 1.1); 28 of 30 and 16 of
+20 on the derivative (survivors data 11 and 19, control 94, 95, 97 and 106).
+Data 11, an inverted test enable on the result chain's input clock gate, keeps
+that gate open; the locked testbench cannot see a clock that runs more than
+it needs, and it was not examined further. Not run: make antenna-strict and
+make edge-report in the release build (edge-report ran on the development
+build, whose stream has the same final DEF).

@@ -364,6 +364,16 @@ timer unless a record says otherwise.
      -
      - 0
      - 691,938 (160 MHz), 992,470 (two-lane)
+   * - 29-abort-settle, release run of 1.4
+     - 968f031 (v1.4), clean checkout
+     - make signoff: three products, 55 of 55 steps; SIGNOFF PASS of arborg_qpe, arborg_qpe_160 and
+       arborg_qpe_l2, SIGNOFF OPEN of the three pairs on their narrowed 'tool:' rows
+     - +0.054 (140 MHz), +0.095 (160 MHz), +0.152 (two-lane), sign-off
+     - 0
+     - +0.064 (140 MHz), +0.012 (160 MHz), +0.131 (two-lane), sign-off
+     -
+     - 0 at both levels of every product
+     - 706,888 (140 MHz)
 
 Clock figures by layout
 -----------------------

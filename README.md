@@ -33,10 +33,15 @@ settled (rtl/qpe_sequencer.sv, the only RTL change, for two failing core
 testbench cases). Each of the three products is laid out afresh from the
 mended sources in its outline and pins of release 1.3: the 140 MHz macro
 (arborg_qpe, release 1.1's function), the 160 MHz grade (arborg_qpe_160) and
-the two-lane derivative (arborg_qpe_l2). The figures below come from a
-development run of `make signoff` on the layouts of commit f1bed6a (run record
-Settled result words and release 1.4); all three macros gave SIGNOFF PASS and
-their pairs SIGNOFF OPEN on 'tool:' rows alone.
+the two-lane derivative (arborg_qpe_l2). Release 1.4 is commit 968f031,
+tagged v1.4. Its `make signoff` on a clean checkout (build/ an empty cache
+folder, empty HOME) passed 55 of 55 steps in 71 min 36 s, the three products
+side by side: SIGNOFF PASS for arborg_qpe, arborg_qpe_160 and arborg_qpe_l2
+(30 checks each), SIGNOFF OPEN for arborg_pair, arborg_pair_160 and
+arborg_pair_l2 (28 checks each) with every failed item under a 'tool:' row,
+6 of 6 exit criteria from each package, and the two grades' chain timing
+abutted (run record Settled result words and release 1.4, section Release
+run of 1.4).
 
 What changed since 1.3: the sequencer's result sender; the core testbench's
 abort sweep (tests/unit/core, with the abort points that model/abort_points.c
@@ -66,8 +71,9 @@ result sender waits for the engine to settle (release 1.4).
 
 ## Targets and measured results
 
-One table for each product. Figures come from the development run named
-above unless a row says otherwise; the run records are in runs/.
+One table for each product. Figures come from the release run of 1.4 on a
+clean checkout of commit 968f031 unless a row says otherwise; the run records
+are in runs/.
 
 ### 140 MHz macro (arborg_qpe)
 
@@ -90,7 +96,7 @@ above unless a row says otherwise; the run records are in runs/.
 | Scan shift, 8 chains at 25 MHz | every chain | 8 chains of 698 or 699 flops shift through the final netlist | met (make scan-sim) |
 | Liberty port timing against the macro's STA | within 100 ps | worst 38.4 ps at slow, 34.6 typical, 26.9 fast | met (make check-views) |
 | Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +1.832 ns, hold +0.831 ns, 0 cells; flat pair timing: setup +0.053 ns, hold +0.064 ns | met |
-| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe: SIGNOFF PASS, 29 checks; arborg_pair: SIGNOFF OPEN, 27 checks pass, every failed item under a 'tool:' row | met for the macro, open for the pair |
+| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe: SIGNOFF PASS, 30 checks; arborg_pair: SIGNOFF OPEN, 28 checks pass, every failed item under a 'tool:' row | met for the macro, open for the pair |
 
 ### 160 MHz grade (arborg_qpe_160)
 
@@ -113,7 +119,7 @@ above unless a row says otherwise; the run records are in runs/.
 | Scan shift, 8 chains at 25 MHz | every chain | 8 chains of 698 or 699 flops | met (make scan-sim GRADE=160) |
 | Liberty port timing against the macro's STA | within 100 ps | worst 27.3 ps at slow, 26.2 typical, 21.5 fast | met (make check-views GRADE=160) |
 | Two abutted instances | chain timing met | chains by the Liberty views: setup +1.985 ns, hold +0.695 ns, 0 cells; flat pair timing: setup +0.095 ns, hold +0.012 ns; one engine of each grade at 140 MHz: setup +1.419 ns, hold +0.702 ns over both orders (make mixed-chain-timing) | met |
-| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_160: SIGNOFF PASS, 29 checks; arborg_pair_160: SIGNOFF OPEN, 27 checks pass, every failed item under a 'tool:' row | met for the macro, open for the pair |
+| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_160: SIGNOFF PASS, 30 checks; arborg_pair_160: SIGNOFF OPEN, 28 checks pass, every failed item under a 'tool:' row | met for the macro, open for the pair |
 
 ### Two-lane derivative (arborg_qpe_l2)
 
@@ -139,7 +145,7 @@ above unless a row says otherwise; the run records are in runs/.
 | Scan shift, 8 chains at 25 MHz | every chain | 8 chains of 943 or 944 flops | met (make scan-sim GRADE=l2) |
 | Liberty port timing against the macro's STA | within 100 ps | worst 44.1 ps at slow, 40.4 typical, 32.1 fast | met (make check-views GRADE=l2) |
 | Two abutted instances | chain timing met | chains by the Liberty views: setup +1.740 ns, hold +0.846 ns, 0 cells; flat pair timing: setup +0.152 ns, hold +0.131 ns | met |
-| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_l2: SIGNOFF PASS, 29 checks; arborg_pair_l2: SIGNOFF OPEN, 27 checks pass, every failed item under a 'tool:' row | met for the macro, open for the pair |
+| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_l2: SIGNOFF PASS, 30 checks; arborg_pair_l2: SIGNOFF OPEN, 28 checks pass, every failed item under a 'tool:' row | met for the macro, open for the pair |
 
 ### Compare points that rest on random cycles
 
