@@ -193,6 +193,11 @@ Closed:
   shift through all eight chains, insertion delay and skew, IR feed points,
   four-state reset, idle power ratio, Liberty against STA, chain timing by the
   Liberty views and flat timing of the pair, spare cells, memory paths.
+- The kit's antenna deck with no credit for diodes or drivers (make
+  antenna-strict), as a chip top sees the nets that cross the macro's edge:
+  0 markers on each of the three 1.4 streams (development build, same final
+  DEFs as the release run); it is seen to fail on a stream with one
+  unprotected 1 mm wire.
 
 Open:
 
