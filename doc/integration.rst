@@ -213,9 +213,9 @@ direction or the other, and no cell may be added between the macros to repair
 it.
 
 Inside the macro, by ``make clock-report`` at the slow corner with the late
-derate, the clock insertion delay is 2.264 ns at most (cap 2.7 ns), the skew
-over every sink 0.335 ns (cap 0.6 ns), and the mean arrival of aclk lies
-0.013 ns after that of clk. Every copy is the same layout, so one clock branch
+derate, the clock insertion delay is 2.322 ns at most (cap 2.7 ns), the skew
+over every sink 0.350 ns (cap 0.6 ns), and the mean arrival of aclk lies
+0.043 ns before that of clk. Every copy is the same layout, so one clock branch
 per macro balanced to the same length keeps the array at one latency.
 
 Resets

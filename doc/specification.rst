@@ -920,8 +920,8 @@ ECO.
 Two-lane derivative
 -------------------
 
-The derivative is the release 1.1 function with LANES = 2, at 140 MHz against
-the 140 MHz constraints, so CONFIG[1:0] reads 2. The lanes take independent
+The derivative is the 140 MHz macro's function with LANES = 2, at 140 MHz
+against the 140 MHz constraints, so CONFIG[1:0] reads 2. The lanes take independent
 outputs of every reduction, so its results equal the one-lane engine's bit for
 bit, and a full-size iteration with one trial takes 22,525 cycles in place of
 34,538: 6.2 iterations in a 1 kHz control period.

@@ -32,8 +32,8 @@ while the engine waited. The result words now wait until the engine has
 settled (rtl/qpe_sequencer.sv, the only RTL change, for two failing core
 testbench cases). Each of the three products is laid out afresh from the
 mended sources in its outline and pins of release 1.3: the 140 MHz macro
-(arborg_qpe, release 1.1's function), the 160 MHz grade (arborg_qpe_160) and
-the two-lane derivative (arborg_qpe_l2). Release 1.4 is commit 968f031,
+(arborg_qpe), the 160 MHz grade (arborg_qpe_160) and the two-lane
+derivative (arborg_qpe_l2). Release 1.4 is commit 968f031,
 tagged v1.4. Its `make signoff` on a clean checkout (build/ an empty cache
 folder, empty HOME) passed 55 of 55 steps in 71 min 36 s, the three products
 side by side: SIGNOFF PASS for arborg_qpe, arborg_qpe_160 and arborg_qpe_l2
@@ -80,7 +80,7 @@ are in runs/.
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Full-size iteration, one trial, LANES = 1 | at most 36,000 cycles | 34,538 cycles (margin 1,462), 4.05 iterations per 1 ms | met (sign-off's goals) |
-| Function | release 1.1's, bit for bit against the model | locked testbench passes; core testbench with the abort sweep; coverage 99.41% of lines and 98.82% of branches; mutants 30 of 30 and 16 of 20; final netlist proved against the RTL (make final-equivalence) | met |
+| Function | the specification's, bit for bit against the model | locked testbench passes; core testbench with the abort sweep; coverage 99.41% of lines and 98.82% of branches; mutants 30 of 30 and 16 of 20; final netlist proved against the RTL (make final-equivalence) | met |
 | Size | about 32,000 cells, corrected to 34,000 | 33,801 cells after synthesis (sign-off's size check), 43,353 after layout without fill | recorded |
 | Outline and pins | 1.5 aspect, 53% at the first floorplan, frozen at 1,270.08 x 1,905.12 um | 2.4197 mm2; outline and every pin equal to release 1.3's (scripts/compare_pins.py against the floorplan of v1.3) | met |
 | Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 7.142 ns | +0.054 ns | met |
