@@ -75,10 +75,10 @@ Findings of the first review
      - The root sits at the band's west end, clk enters at the east end of
        the west strip, and the 2.4 ns target includes the late derate.
      - ``make clock-report`` on the routed layout: insertion delay and skew
-       over every sink, memory clock pins included. The release layout reads
-       2.264 ns and 0.335 ns, inside the caps of 2.7 and 0.6 ns and the
-       targets of 2.4 and 0.4 ns, after the ECO stage's clock trims
-       (run record Edge gaps and the ECO stage).
+       over every sink, memory clock pins included. The release layout is
+       inside the caps of 2.7 and 0.6 ns and the targets of 2.4 and 0.4 ns,
+       after the ECO stage's clock trims (run record Edge gaps and the ECO
+       stage).
    * - 8
      - A warm start after a core reset or a SIZE change reads duals that are
        random or of another shape.
