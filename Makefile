@@ -3,8 +3,9 @@ DESIGN ?= arborg_qpe
 # grade
 # GRADE=140 (the default) selects the 140 MHz macro, GRADE=160 the 160 MHz grade of the engine in the same
 # outline and pins against constraints written from the 140 MHz ones with the grade's periods
-# (scripts/grade_sdc.py), and GRADE=l2 the two-lane derivative. Each is laid out from release 1.4's
-# sources: the RTL and testbenches with the engine-ID patches (eco/), and the grade's or derivative's own.
+# (scripts/grade_sdc.py), and GRADE=l2 the two-lane derivative. Each is laid out from the sources that
+# release 1.4 froze and release 1.5 keeps: the RTL and testbenches with the engine-ID patches (eco/), and
+# the grade's or derivative's own.
 GRADE ?= 140
 GRADE_CLK_NS := 6.25
 GRADE_ACLK_NS := 12.5
@@ -80,13 +81,13 @@ ORFS_REPORTS = $(abspath $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base)
 STAMPS := $(BUILD)/stamps
 
 # release
-# This commit builds release 1.4: the 140 MHz macro, the 160 MHz grade and the two-lane derivative.
-# Releases 1.0 to 1.3 build from their tags (v1.0 to v1.3).
-RELEASE ?= 1.4
-ifneq ($(RELEASE),1.4)
-$(error this commit builds release 1.4; release $(RELEASE) builds from its tag v$(RELEASE))
+# This commit builds release 1.5: the 140 MHz macro, the 160 MHz grade and the two-lane derivative, laid
+# out with antenna diodes at the blocks' edges. Releases 1.0 to 1.4 build from their tags (v1.0 to v1.4).
+RELEASE ?= 1.5
+ifneq ($(RELEASE),1.5)
+$(error this commit builds release 1.5; release $(RELEASE) builds from its tag v$(RELEASE))
 endif
-PACKAGE_RELEASE := 1.4
+PACKAGE_RELEASE := 1.5
 QPE_FUNC_SDC := constraints/arborg_qpe.func.sdc
 PAIR_FUNC_SDC := constraints/arborg_pair.func.sdc
 ifeq ($(GRADE),l2)
@@ -152,10 +153,10 @@ PLACE_KEY := $(call key,$(PDN_KEY),flow/place.mk flow/scan_stitch.tcl $(GRADE_PL
 PLACE_CHECK_KEY := $(call key,$(PLACE_KEY),flow/place_check.tcl flow/image.tcl)
 CTS_KEY := $(call key,$(PLACE_CHECK_KEY),flow/cts.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/layer_rc.tcl \
   flow/stage_report.tcl)
-GRT_KEY := $(call key,$(CTS_KEY),flow/route.mk flow/route_layers.tcl)
+GRT_KEY := $(call key,$(CTS_KEY),flow/route.mk flow/route_layers.tcl flow/antenna_diodes.tcl flow/antenna_diode_procs.tcl)
 ROUTE_KEY := $(call key,$(GRT_KEY),flow/route.mk $(GRADE_ROUTE_FILES) tools/hooks/route_clock.tcl)
 ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.mk $(GRADE_ECO_FILES) flow/eco.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/route_layers.tcl \
-  $(ECO_REPAIR_TCL))
+  $(ECO_REPAIR_TCL) flow/route_check.tcl)
 FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 
 .PHONY: ci synth netlist floorplan place cts grt route eco final readme-picture equivalence final-equivalence check-floorplan ci-flow clean-flow signoff \
@@ -166,7 +167,7 @@ ci:
 	bash scripts/ci.sh
 
 # every product to GDS, the sign-off command and the project's own checks: the three products of release
-# 1.4, or the one that GRADE names
+# 1.5, or the one that GRADE names
 signoff:
 	$(if $(filter command line,$(origin GRADE)),PRODUCTS=$(GRADE)) bash scripts/signoff.sh
 
@@ -268,10 +269,12 @@ $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-check-$(PLACE_CHECK_KEY)
 	$(call stage_report,4_cts,4_cts.sdc,placement,cts)
 	touch $@
 
-# global route, with repair on its wires
+# global route, with repair on its wires, after the antenna diodes at the blocks' edges
 $(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	rm -f $(STAMPS)/grt-*
 	$(ORFS) do-5_1_grt
+	cp $(ORFS_REPORTS)/antenna_diodes.rpt $(BUILD)/antenna_diodes.rpt
+	cat $(BUILD)/antenna_diodes.rpt
 	cp $(ORFS_RESULTS)/5_1_grt.odb $(BUILD)/grt.odb
 	$(call stage_report,5_1_grt,5_1_grt.sdc,global_routing,grt)
 	touch $@
@@ -286,7 +289,10 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 # ECO on the routed database, then fill cells
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco-*
+	rm -rf $(BUILD)/eco_check && mkdir -p $(BUILD)/eco_check
 	$(ECO_ENV) ECO_INPUT=$(abspath $(BUILD))/routed.odb ECO_OUTPUT=$(abspath $(BUILD))/eco.odb \
+	  ECO_CHECK_DIR=$(abspath $(BUILD))/eco_check ECO_ROUTE_CHECK=flow/route_check.tcl ECO_CHECK_ROUNDS=2 \
+	  ECO_CHECK_THREADS=$(NUM_CORES) \
 	  ECO_REPORT=$(abspath $(BUILD))/eco_report.txt ECO_SPEF=$(abspath $(BUILD))/eco.spef \
 	  ECO_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef" \
 	  SLOW_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIB)" \

@@ -76,6 +76,21 @@ proc cell_delay {inst} {
   return [expr {$out - $in}]
 }
 
+# Signal nets with two or more pins and no wire. A repair that tries edits and takes them back can leave
+# the nets it tried without their wires.
+proc wireless_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # New and resized cells are legalized alone, and every net whose pins moved is routed again.
 proc route_edits {} {
   set moved {}
@@ -268,6 +283,93 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
 # go to the router's own routed repair, which routes and extracts each round again.
 source $::env(ECO_REPAIR_TCL)
 extract
+
+# nets next to themselves
+# The router checks no spacing between two pieces of one net, and its routes can leave them closer than
+# the layer allows (a TopMetal1 notch on one layout). The detailed router's own rule checker, run in
+# OpenROAD on a DEF of the stage (flow/route_check.tcl), names the nets; their wires go, and they are routed
+# again within an incremental global route. Where hold is then short, a hold pass mends what the new wires
+# took and its edits are routed. The checker looks again, up to ECO_CHECK_ROUNDS rounds. Clock nets stay as routed, since a
+# new route moves the balanced tree's arrivals; what the checker flags on them is left to sign-off.
+proc flagged_nets {name} {
+  set def $::env(ECO_CHECK_DIR)/$name.def
+  set rpt $::env(ECO_CHECK_DIR)/$name.rpt
+  write_def $def
+  exec env CHECK_LEFS=$::env(ECO_LEFS) CHECK_DEF=$def CHECK_REPORT=$rpt CHECK_THREADS=$::env(ECO_CHECK_THREADS) \
+    openroad -no_splash -exit $::env(ECO_ROUTE_CHECK) > $::env(ECO_CHECK_DIR)/$name.log 2>@1
+  set file [open $rpt]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      lappend names [string range $source 4 end]
+    }
+  }
+  set signals {}
+  set clocks {}
+  foreach name [lsort -unique $names] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route check: no net $name in the database"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clocks [$net getName]
+    } elseif {[$net getSigType] ni {POWER GROUND}} {
+      lappend signals $net
+    }
+  }
+  return [list [regexp -all -line {^violation type} $text] $signals $clocks]
+}
+
+for {set round 1} {$round <= $::env(ECO_CHECK_ROUNDS)} {incr round} {
+  lassign [flagged_nets check_$round] count nets clocks
+  note "check round $round: $count violations by the router's checker, on [llength $nets] signal nets\
+ and [llength $clocks] clock nets ([join $clocks {, }])"
+  if {![llength $nets]} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  extract
+  note "check round $round: [llength $nets] nets routed again: [timing_figures]"
+
+  if {[sta::worst_slack -min] >= 0.0} {
+    continue
+  }
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend ::edited $inst
+    }
+  }
+  set count [llength $::edited]
+  if {$count || [wireless_nets]} {
+    route_edits
+  } else {
+    global_route -end_incremental
+  }
+  extract
+  note "check round $round: hold pass, $count cells added or resized: [timing_figures]"
+}
+lassign [flagged_nets check_end] count nets clocks
+note "after the stage: $count violations by the router's checker, on [llength $nets] signal nets\
+ and [llength $clocks] clock nets"
 note "after the stage: [clock_figures]"
 note "after the stage: [timing_figures]"
 close $report

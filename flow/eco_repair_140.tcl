@@ -5,8 +5,9 @@
 # own routed repair, which took on no setup path that far short, spent its rounds on load and hold and left
 # 165 pins over the slow corner's slew limit (runs/29-abort-settle.rst). So a setup pass comes first and
 # again last: cells are sized and buffers added where the slow corner's paths end less than
-# ECO_SETUP_MARGIN over the period, only the edited cells are legalized and their nets routed again. Pins
-# are not swapped and gates not cloned, so that the logic stays as synthesized.
+# ECO_SETUP_MARGIN over the period, only the edited cells are legalized and their nets routed again, with
+# any net that the repair left without its wires. Pins are not swapped and gates not cloned, so that the
+# logic stays as synthesized.
 proc setup_pass {name} {
   set masters [dict create]
   foreach inst [$::block getInsts] {
@@ -26,8 +27,9 @@ proc setup_pass {name} {
       incr resized
     }
   }
-  note "$name: $added cells added, $resized resized"
-  if {[llength $::edited]} {
+  set wireless [wireless_nets]
+  note "$name: $added cells added, $resized resized, $wireless nets left without wires"
+  if {[llength $::edited] || $wireless} {
     route_edits
   } else {
     global_route -end_incremental

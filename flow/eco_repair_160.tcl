@@ -4,7 +4,8 @@
 # stopped with paths up to 0.06 ns short at that corner (runs/27-grade-160.rst). So a setup pass follows on
 # the corners as the stage's reports read them: cells are sized and buffers added where the slow corner's
 # paths end less than ECO_SETUP_MARGIN over the period, and only the edited cells are legalized and their
-# nets routed again. Pins are not swapped and gates not cloned, so that the logic stays as synthesized.
+# nets routed again, with any net that the repair left without its wires. Pins are not swapped and gates
+# not cloned, so that the logic stays as synthesized.
 # Hold is left as the routed repair leaves it: a hold pass here put 100 delay buffers on five memory input
 # paths and, once they were routed, left the fast corner 0.049 ns short at another memory input.
 source $::env(ECO_REPAIR_BASE)
@@ -29,8 +30,9 @@ foreach inst [$::block getInsts] {
     incr resized
   }
 }
-note "setup pass: $added cells added, $resized resized"
-if {[llength $::edited]} {
+set wireless [wireless_nets]
+note "setup pass: $added cells added, $resized resized, $wireless nets left without wires"
+if {[llength $::edited] || $wireless} {
   route_edits
 } else {
   global_route -end_incremental

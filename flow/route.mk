@@ -1,5 +1,11 @@
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+# Antenna diodes go beside both ends of every net that crosses a block's edge (flow/antenna_diodes.tcl),
+# and the router's layer settings follow.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_diodes.tcl
+export ANTENNA_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
+export ANTENNA_TIE_CELLS = sg13g2_tie*
+export ANTENNA_DIODE_GAP = $(MACRO_HALO)
 export CLOCK_MIN_LAYER = Metal4
 export CLOCK_MAX_LAYER = TopMetal1
 export TOP_LAYER_ADJUSTMENT = 0.3

@@ -178,6 +178,21 @@ foreach port {scan_en test_mode} {
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 
+# antenna diodes
+# The engines' abstracts carry no antenna model of the wire and gates behind their pins, and a diode
+# protects a wire only from the layer that joins it on. So a diode goes beside each engine input that
+# logic drives, just outside the engine, and beside each gate that an engine output drives, and the pair's
+# own input ports get one beside the pin and beside each gate behind it. The chain nets join abutted pins
+# with no wire of the pair; the engines' own diodes stand beside those pins.
+source $::env(ANTENNA_DIODE_PROCS)
+set diode [antenna_diode_master $::env(ANTENNA_DIODE_CELL)]
+lassign [antenna_diode_ports $block $diode antenna_port] port_pins port_sinks
+lassign [antenna_diode_blocks $block $diode [expr {round($::env(PAIR_HALO) * $dbu)}] $::env(ANTENNA_TIE_CELLS) \
+  [lmap net $links { $net getName }] antenna_engine] engine_inputs engine_sinks tied_engine_inputs
+global_connect
+puts "pair: $::antenna_diode_count antenna diodes, beside $port_pins input pins and $port_sinks gates behind them,\
+ $engine_inputs engine inputs and $engine_sinks gates behind engine outputs ($tied_engine_inputs tied engine inputs left out)"
+
 # placement
 detailed_placement
 estimate_parasitics -placement

@@ -113,7 +113,7 @@ pair-layout: $(PAIR_BUILD)/final.def $(PAIR_BUILD)/final.gds $(PAIR_BUILD)/final
 
 $(PAIR_BUILD)/final.def $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef &: $(PAIR_BUILD)/synth.v \
   $(HANDOFF)/arborg_qpe.lef $(HANDOFF)/arborg_qpe.pins $(HANDOFF)/arborg_qpe_slow.lib $(PAIR_FUNC_SDC) \
-  flow/pair/layout.tcl flow/pair/pair.mk scripts/check_pin_order.py
+  flow/pair/layout.tcl flow/antenna_diode_procs.tcl flow/pair/pair.mk scripts/check_pin_order.py
 	mkdir -p $(PAIR_LAYOUT)
 	$(PYTHON) scripts/check_pin_order.py $(HANDOFF)/arborg_qpe.pins --links $(PAIR_LINKS)
 	PAIR_LEFS="$(PAIR_LEFS)" PAIR_LIBS="$(SLOW_LIB) $(HANDOFF)/arborg_qpe_slow.lib" PAIR_NETLIST=$(PAIR_BUILD)/synth.v \
@@ -121,7 +121,8 @@ $(PAIR_BUILD)/final.def $(PAIR_BUILD)/final.v $(PAIR_BUILD)/final.spef &: $(PAIR
 	  PAIR_MARGIN=$(PAIR_MARGIN) PAIR_INSET_X=$(PAIR_INSET_X) PAIR_INSET_Y=$(PAIR_INSET_Y) PAIR_HALO=$(PAIR_HALO) \
 	  PAIR_LINKS=$(PAIR_LINKS) PAIR_STRAP_WIDTH=$(PAIR_STRAP_WIDTH) PAIR_STRAP_PITCH=$(PAIR_STRAP_PITCH) \
 	  PAIR_STRAP_OFFSET=$(PAIR_STRAP_OFFSET) PAIR_CLOCK_BUFFER=sg13g2_buf_16 PAIR_PORT_BUFFER=sg13g2_buf_4 \
-	  FILL_CELLS="$(PAIR_FILL_CELLS)" PAIR_OUT=$(PAIR_LAYOUT) \
+	  FILL_CELLS="$(PAIR_FILL_CELLS)" PAIR_OUT=$(PAIR_LAYOUT) ANTENNA_DIODE_PROCS=flow/antenna_diode_procs.tcl \
+	  ANTENNA_DIODE_CELL=sg13g2_antennanp ANTENNA_TIE_CELLS='sg13g2_tie*' \
 	  $(call run_pnr,flow/pair/layout.tcl) > $(PAIR_LAYOUT)/layout.log 2>&1 \
 	  || { tail -30 $(PAIR_LAYOUT)/layout.log; exit 1; }
 	grep "^pair:" $(PAIR_LAYOUT)/layout.log
