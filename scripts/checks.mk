@@ -53,13 +53,36 @@ edge-report: final
 	$(PYTHON_EXE) scripts/edge_report.py --gds $(QPE_BUILD)/final.gds --top $(DESIGN) --width 1270.08 --height 1905.12 \
 	  --macro $(SRAM_NAME)
 
-# Antenna ratios of the engine's stream with no credit for diodes or drivers, as a chip top sees the nets
-# that cross the macro's edge; seen to fail first on a stream with one unprotected long wire.
+# Antenna ratios of the engine's stream by the kit's deck with a diode or driver counted only from the
+# metal that joins it, and by the project's cumulative deck against the technology LEF's limits, as a chip
+# top sees the nets that cross the macro's edge. Both decks are seen to fail first on a stream with one
+# unprotected long wire, and the cumulative deck on one whose wire joins the gate through a Metal3 bridge.
 ANTENNA_WORK := $(QPE_BUILD)/antenna_strict
 .PHONY: antenna-strict
 antenna-strict: final
-	rm -rf $(ANTENNA_WORK) && mkdir -p $(ANTENNA_WORK)/long_wire
+	rm -rf $(ANTENNA_WORK) && mkdir -p $(ANTENNA_WORK)/long_wire $(ANTENNA_WORK)/jumper
 	$(PYTHON_EXE) tests/antenna/long_wire.py $(ANTENNA_WORK)/long_wire/long_wire.gds
 	if $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_WORK)/long_wire/long_wire.gds --top antenna_long_wire \
-	  --work $(ANTENNA_WORK)/long_wire; then echo "antenna-strict: the long wire passed"; exit 1; fi
-	$(PYTHON) scripts/antenna_strict.py --gds $(QPE_BUILD)/final.gds --top $(DESIGN) --work $(ANTENNA_WORK) --threads 4
+	  --tech-lef $(TECH_LEF) --work $(ANTENNA_WORK)/long_wire > $(ANTENNA_WORK)/long_wire/check.txt; then \
+	  cat $(ANTENNA_WORK)/long_wire/check.txt; echo "antenna-strict: the long wire passed"; exit 1; fi
+	cat $(ANTENNA_WORK)/long_wire/check.txt
+	grep -Eq "^strict antenna deck .*: 31 rules, [1-9][0-9]* markers" $(ANTENNA_WORK)/long_wire/check.txt \
+	  || { echo "antenna-strict: the strict deck passed the long wire"; exit 1; }
+	grep -Eq "^cumulative antenna deck .*: 7 rules, [1-9][0-9]* markers" $(ANTENNA_WORK)/long_wire/check.txt \
+	  || { echo "antenna-strict: the cumulative deck passed the long wire"; exit 1; }
+	$(PYTHON_EXE) tests/antenna/long_wire.py --jumper $(ANTENNA_WORK)/jumper/jumper.gds
+	$(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_WORK)/jumper/jumper.gds --top antenna_long_wire \
+	  --tech-lef $(TECH_LEF) --work $(ANTENNA_WORK)/jumper > $(ANTENNA_WORK)/jumper/check.txt || true
+	cat $(ANTENNA_WORK)/jumper/check.txt
+	grep -Eq "^cumulative antenna deck .*: 7 rules, [1-9][0-9]* markers" $(ANTENNA_WORK)/jumper/check.txt \
+	  || { echo "antenna-strict: the cumulative deck passed the wire behind a Metal3 bridge"; exit 1; }
+	$(PYTHON) scripts/antenna_strict.py --gds $(QPE_BUILD)/final.gds --top $(DESIGN) --tech-lef $(TECH_LEF) \
+	  --work $(ANTENNA_WORK) --threads 4
+
+# the same decks on the pair's stream, with the engines' streams and their memories inside
+PAIR_ANTENNA_WORK := $(PAIR_BUILD)/antenna_strict
+.PHONY: pair-antenna-strict
+pair-antenna-strict: $(PAIR_BUILD)/final.gds
+	rm -rf $(PAIR_ANTENNA_WORK)
+	$(PYTHON) scripts/antenna_strict.py --gds $(PAIR_BUILD)/final.gds --top arborg_pair --tech-lef $(TECH_LEF) \
+	  --work $(PAIR_ANTENNA_WORK) --threads 4

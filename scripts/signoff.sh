@@ -6,12 +6,12 @@ cd "$(dirname "$0")/.."
 logs=build/signoff-run
 mkdir -p "$logs"
 
-# Release 1.4 is the 140 MHz macro, the 160 MHz grade and the two-lane derivative, PRODUCTS="140 160 l2".
+# Release 1.5 is the 140 MHz macro, the 160 MHz grade and the two-lane derivative, PRODUCTS="140 160 l2".
 # Each product runs its own sequence of steps, and the products run side by side. Earlier releases build
 # from their tags.
-export RELEASE=${RELEASE:-1.4}
-if [ "$RELEASE" != 1.4 ]; then
-  echo "this commit builds release 1.4; release $RELEASE builds from its tag v$RELEASE"
+export RELEASE=${RELEASE:-1.5}
+if [ "$RELEASE" != 1.5 ]; then
+  echo "this commit builds release 1.5; release $RELEASE builds from its tag v$RELEASE"
   exit 1
 fi
 products=${PRODUCTS:-140 160 l2}
@@ -45,6 +45,24 @@ run_product() {
 
   # the verdict line decides, and OPEN counts as a pass only because its misses stand in signoff/pending
   # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures.
+  # A step that runs beside the ones that follow it, such as the strict antenna deck, which reads a
+  # stream for a quarter of an hour on one core; its result is counted once the sequence has ended.
+  local background=()
+  background_step() {
+    local name=$prefix$1
+    shift
+    (
+      start=$SECONDS
+      if "$@" > "$logs/$name.log" 2>&1; then
+        echo "PASS $name ($((SECONDS - start)) s)" > "$logs/$name.result"
+      else
+        { echo "FAIL $name ($((SECONDS - start)) s)"; tail -n 25 "$logs/$name.log" | sed "s/^/    $prefix/"; } \
+          > "$logs/$name.result"
+      fi
+    ) &
+    background+=("$name")
+  }
+
   signoff_step() {
     signoff run "$@" ${SIGNOFF_RECORD:+--record} ${signoff_cores:+-j $signoff_cores}
     local status=$?
@@ -72,7 +90,7 @@ run_product() {
       pair_config=signoff/arborg_pair_160.toml
       ;;
     *)
-      echo "no product $grade in release 1.4"
+      echo "no product $grade in release 1.5"
       return 1
       ;;
   esac
@@ -97,6 +115,8 @@ run_product() {
     step final-equivalence mk final-equivalence
     step spare-cells mk spare-cells
   fi
+  # the stream by the kit's antenna deck made stricter, as a chip top sees the nets at the macro's edge
+  background_step antenna-strict mk antenna-strict
   step views mk views
 
   # sign-off of the macro, its hand-off package, then its own checks
@@ -115,12 +135,31 @@ run_product() {
 
   # arborg_pair to GDS from the package, its sign-off, flat timing and chain timing by the models
   step pair-layout mk pair-layout
+  background_step pair-antenna-strict mk pair-antenna-strict
   step "signoff-$pair_name" signoff_step "$pair_config"
   step pair-flat-timing mk pair-timing
   step pair-chain-timing mk pair-chain-timing
 
   # every exit criterion, from the reports above
   step exit-criteria mk exit-criteria
+
+  # the steps that ran beside the others
+  wait
+  local name
+  for name in "${background[@]}"; do
+    if [ ! -f "$logs/$name.result" ]; then
+      echo "FAIL $name (no result)"
+      failed=$((failed + 1))
+      failures+=("$name")
+    elif head -n 1 "$logs/$name.result" | grep -q "^PASS "; then
+      cat "$logs/$name.result"
+      passed=$((passed + 1))
+    else
+      cat "$logs/$name.result"
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
 
   if [ $failed -gt 0 ]; then
     echo "$grade: failed steps: ${failures[*]}"
@@ -136,7 +175,7 @@ case $(echo $products | wc -w) in
   3) signoff_cores=5 ;;
 esac
 
-rm -f "$logs"/*.tally
+rm -f "$logs"/*.tally "$logs"/*.result
 for grade in $products; do
   run_product "$grade" &
 done
