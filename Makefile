@@ -291,8 +291,8 @@ $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco-*
 	rm -rf $(BUILD)/eco_check && mkdir -p $(BUILD)/eco_check
 	$(ECO_ENV) ECO_INPUT=$(abspath $(BUILD))/routed.odb ECO_OUTPUT=$(abspath $(BUILD))/eco.odb \
-	  ECO_CHECK_DIR=$(abspath $(BUILD))/eco_check ECO_ROUTE_CHECK=flow/route_check.tcl ECO_CHECK_ROUNDS=2 \
-	  ECO_CHECK_THREADS=$(NUM_CORES) \
+	  ECO_CHECK_DIR=$(abspath $(BUILD))/eco_check ECO_ROUTE_CHECK=flow/route_check.tcl \
+	  ECO_CHECK_THREADS=$(NUM_CORES) ECO_RECHECK_REPAIR=tools/hooks/eco_repair.tcl \
 	  ECO_REPORT=$(abspath $(BUILD))/eco_report.txt ECO_SPEF=$(abspath $(BUILD))/eco.spef \
 	  ECO_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef" \
 	  SLOW_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIB)" \

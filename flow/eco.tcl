@@ -278,19 +278,14 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
   note "round $round: [clock_figures]"
 }
 
-# timing repair
-# Slew, load, setup and hold left on the routed wires, the hold of the delayed memory clocks among them,
-# go to the router's own routed repair, which routes and extracts each round again.
-source $::env(ECO_REPAIR_TCL)
-extract
-
 # nets next to themselves
 # The router checks no spacing between two pieces of one net, and its routes can leave them closer than
 # the layer allows (a TopMetal1 notch on one layout). The detailed router's own rule checker, run in
 # OpenROAD on a DEF of the stage (flow/route_check.tcl), names the nets; their wires go, and they are routed
-# again within an incremental global route. Where hold is then short, a hold pass mends what the new wires
-# took and its edits are routed. The checker looks again, up to ECO_CHECK_ROUNDS rounds. Clock nets stay as routed, since a
-# new route moves the balanced tree's arrivals; what the checker flags on them is left to sign-off.
+# again within an incremental global route, which may move the wires of nets around them too. So this
+# runs before the timing repair, and once more after it, followed by the router's routed repair again
+# (ECO_RECHECK_REPAIR). Clock nets stay as routed, since a new route moves the balanced tree's arrivals;
+# what the checker flags on them, and what it flags at the end, is left to sign-off.
 proc flagged_nets {name} {
   set def $::env(ECO_CHECK_DIR)/$name.def
   set rpt $::env(ECO_CHECK_DIR)/$name.rpt
@@ -308,13 +303,13 @@ proc flagged_nets {name} {
   }
   set signals {}
   set clocks {}
-  foreach name [lsort -unique $names] {
-    set net [$::block findNet $name]
+  foreach net_name [lsort -unique $names] {
+    set net [$::block findNet $net_name]
     if {$net eq "NULL"} {
-      set net [$::block findNet [string map {\\ {}} $name]]
+      set net [$::block findNet [string map {\\ {}} $net_name]]
     }
     if {$net eq "NULL"} {
-      error "route check: no net $name in the database"
+      error "route check: no net $net_name in the database"
     }
     if {[$net getSigType] eq "CLOCK"} {
       lappend clocks [$net getName]
@@ -322,16 +317,13 @@ proc flagged_nets {name} {
       lappend signals $net
     }
   }
-  return [list [regexp -all -line {^violation type} $text] $signals $clocks]
+  set count [regexp -all -line {^violation type} $text]
+  note "route check $name: $count violations by the router's checker, on [llength $signals] signal nets\
+ and [llength $clocks] clock nets ([join $clocks {, }])"
+  return $signals
 }
 
-for {set round 1} {$round <= $::env(ECO_CHECK_ROUNDS)} {incr round} {
-  lassign [flagged_nets check_$round] count nets clocks
-  note "check round $round: $count violations by the router's checker, on [llength $nets] signal nets\
- and [llength $clocks] clock nets ([join $clocks {, }])"
-  if {![llength $nets]} {
-    break
-  }
+proc reroute {name nets} {
   global_route -start_incremental
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -341,35 +333,28 @@ for {set round 1} {$round <= $::env(ECO_CHECK_ROUNDS)} {incr round} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
   extract
-  note "check round $round: [llength $nets] nets routed again: [timing_figures]"
-
-  if {[sta::worst_slack -min] >= 0.0} {
-    continue
-  }
-  set masters [dict create]
-  foreach inst [$::block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend ::edited $inst
-    }
-  }
-  set count [llength $::edited]
-  if {$count || [wireless_nets]} {
-    route_edits
-  } else {
-    global_route -end_incremental
-  }
-  extract
-  note "check round $round: hold pass, $count cells added or resized: [timing_figures]"
+  note "route check $name: [llength $nets] nets routed again: [timing_figures]"
 }
-lassign [flagged_nets check_end] count nets clocks
-note "after the stage: $count violations by the router's checker, on [llength $nets] signal nets\
- and [llength $clocks] clock nets"
+
+set nets [flagged_nets before_repair]
+if {[llength $nets]} {
+  reroute before_repair $nets
+}
+
+# timing repair
+# Slew, load, setup and hold left on the routed wires, the hold of the delayed memory clocks among them,
+# go to the router's own routed repair, which routes and extracts each round again.
+source $::env(ECO_REPAIR_TCL)
+extract
+
+set nets [flagged_nets after_repair]
+if {[llength $nets]} {
+  reroute after_repair $nets
+  source $::env(ECO_RECHECK_REPAIR)
+  extract
+  note "route check after_repair: routed repair again: [timing_figures]"
+}
+flagged_nets end
 note "after the stage: [clock_figures]"
 note "after the stage: [timing_figures]"
 close $report
