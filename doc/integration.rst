@@ -8,8 +8,9 @@ between them. The host drives the load chain into the west end of the row and
 reads the result chain from the same end. The macro is 1,270.08 um wide and
 1,905.12 um high, in the R0 orientation only.
 
-Figures in these notes come from the release run of 1.4 (run record Settled
-result words and release 1.4) unless a section names another run.
+Figures in these notes come from the release run of 1.5 (run record Antenna
+diodes at the blocks' edges and release 1.5) unless a section names another
+run.
 
 Hand-off package
 ----------------
@@ -197,6 +198,21 @@ the kit's spacing rules, counted from the shapes that reach past the edge
 (0.63 um for TopMetal1, 0.22 um for Metal1). TopMetal2 is free over the whole
 macro.
 
+Antennas
+--------
+
+The abstract carries no antenna values for the pins, so the chip's router
+cannot see the wire and gates behind them. The macro protects its own side:
+a diode (sg13g2_antennanp) stands beside every input pin and beside each gate
+that an input drives, so a chip wire that ends on an input pin is protected
+from the pin's layer up (Metal2 on the north and south edges, Metal3 on the
+west and east), and the chain nets between abutted copies are protected the
+same way. An output pin is driven by a buffer inside the macro whose wire to
+the pin may climb above the pin's layer, so the chip protects a wire from an
+output pin at its own end: a diode beside each gate that a macro output
+drives, as the pair's layout does. Inside the macro every memory input that
+logic drives, and every gate behind a memory output, has a diode too.
+
 Clocks
 ------
 
@@ -213,9 +229,9 @@ direction or the other, and no cell may be added between the macros to repair
 it.
 
 Inside the macro, by ``make clock-report`` at the slow corner with the late
-derate, the clock insertion delay is 2.322 ns at most (cap 2.7 ns), the skew
-over every sink 0.350 ns (cap 0.6 ns), and the mean arrival of aclk lies
-0.043 ns before that of clk. Every copy is the same layout, so one clock branch
+derate, the clock insertion delay is 2.241 ns at most (cap 2.7 ns), the skew
+over every sink 0.262 ns (cap 0.6 ns), and the mean arrival of aclk lies
+0.031 ns before that of clk. Every copy is the same layout, so one clock branch
 per macro balanced to the same length keeps the array at one latency.
 
 Resets
@@ -260,10 +276,10 @@ south edge, and sign-off feeds the macro's static IR analysis at exactly
 those crossings (425 points on each net).
 
 The macro's static IR-drop share is 2% of the supply, with 1% left for the
-chip's grid down to the TopMetal1 pins. At the crossings the drop is 0.082%
-on VDD and 0.079% on VSS at 44.12 mW, sign-off's power on the workload run
+chip's grid down to the TopMetal1 pins. At the crossings the drop is 0.081%
+on VDD and 0.079% on VSS at 44.05 mW, sign-off's power on the workload run
 at the typical corner. Idle, with every clock gate closed, the standard cells
-take 4.26 mW against 32.52 mW at full load (13.09%, ``make power-ratio``),
+take 4.22 mW against 32.46 mW at full load (13.01%, ``make power-ratio``),
 and the memories add 2.07 mW at full load by the same run.
 
 Scan
@@ -287,20 +303,18 @@ From release 1.1, firmware reads the strap in CONFIG[9:8] on each macro's
 own AXI4-Lite slave, which shows a wrong strap or two slaves swapped in the
 fabric before a problem is sent. Release 1.0 reads 0 there.
 
-Release 1.4 against release 1.3
+Release 1.5 against release 1.4
 -------------------------------
 
-Release 1.4 lays each product out afresh, so every file of each package is
-new: the stream, the abstract's obstructions, the Liberty views, the netlists,
-the SPEF and the manifest, which names release 1.4. What a chip top depends on
-stays: the cell name, ports, outline, pin order, offsets and layers of each
-product equal release 1.3's (scripts/compare_pins.py on the final DEFs
-against the floorplans of v1.3), and the supply straps, row grid and edge
-rules above are those of the same scripts. The constraints are unchanged. The
-function differs from release 1.3 only in the timing of an aborted solve's
-status words: they leave once the operations of the phase before the abort
-point have finished, so the solve's STATUS includes that phase's NONFINITE,
-and no infinity of an aborted solve reaches the next one.
+Release 1.5 lays each product out again with antenna diodes at the blocks'
+edges (section Antennas), so every file of each package is new: the stream,
+the abstract's obstructions, the Liberty views, the netlists, which list the
+diodes, the SPEF and the manifest, which names release 1.5. What a chip top
+depends on stays: the cell name, ports, outline, pin order, offsets and
+layers of each product equal release 1.4's (scripts/compare_pins.py on the
+final DEFs against release 1.4's, rebuilt from v1.4), and the supply straps,
+row grid and edge rules above are those of the same scripts. The constraints
+and the function are unchanged.
 
 The 160 MHz grade
 -----------------
@@ -327,14 +341,14 @@ the sections above hold for both. What the chip top changes between them:
      - build/handoff/arborg_qpe/arborg_qpe_{slow,typ,fast}.lib
      - build/handoff/arborg_qpe_160/arborg_qpe_{slow,typ,fast}.lib
    * - Full-load power (sign-off, workload run, typical corner)
-     - 44.12 mW
-     - 49.74 mW
+     - 44.05 mW
+     - 49.82 mW
    * - Idle standard-cell power (make power-ratio)
-     - 4.26 mW, 13.09% of 32.52 mW
-     - 4.72 mW, 12.94% of 36.46 mW
+     - 4.22 mW, 13.01% of 32.46 mW
+     - 4.70 mW, 12.87% of 36.55 mW
    * - Clock insertion delay, skew, aclk after clk (make clock-report)
-     - 2.322 ns, 0.350 ns, -0.043 ns
-     - 2.380 ns, 0.322 ns, +0.024 ns
+     - 2.241 ns, 0.262 ns, -0.031 ns
+     - 2.351 ns, 0.297 ns, +0.046 ns
    * - Port budgets
      - chains 2.5 ns, AXI4-Lite and irq 7.1 ns
      - the same absolute budgets
@@ -351,8 +365,8 @@ times the load and result chains of a pair with one engine of each grade, in
 both orders, by the two packages' Liberty views at the 140 MHz row clock,
 every mode and corner: every check passes. With the 140 MHz
 engine to the west and the 160 MHz engine to the east, the worst setup slack
-on the chains is +2.632 ns and the worst hold slack +0.702 ns; in the other
-order +1.419 ns and +0.780 ns. So the two grades may abut
+on the chains is +2.595 ns and the worst hold slack +0.780 ns; in the other
+order +1.496 ns and +0.841 ns. So the two grades may abut
 in one row, which then runs at 140 MHz; the pins, straps and edge distances
 are the same, so the seam is the one that the pairs of each grade check.
 
@@ -392,17 +406,17 @@ derivatives or four one-lane macros, not a mix.
      - build/handoff/arborg_qpe/arborg_qpe_{slow,typ,fast}.lib
      - build/handoff/arborg_qpe_l2/arborg_qpe_{slow,typ,fast}.lib
    * - Full-load power (sign-off, workload run, typical corner)
-     - 44.12 mW
-     - 58.33 mW
+     - 44.05 mW
+     - 58.26 mW
    * - Idle standard-cell power (make power-ratio)
-     - 4.26 mW, 13.09% of 32.52 mW
-     - 4.17 mW, 9.45% of 44.12 mW
+     - 4.22 mW, 13.01% of 32.46 mW
+     - 4.20 mW, 9.54% of 44.04 mW
    * - Full-size iteration, one trial
      - 34,538 cycles, 4.05 iterations per 1 ms
      - 22,525 cycles, 6.22 iterations per 1 ms
    * - Clock insertion delay, skew, aclk after clk (make clock-report)
-     - 2.322 ns, 0.350 ns, -0.043 ns
-     - 2.209 ns, 0.354 ns, +0.020 ns
+     - 2.241 ns, 0.262 ns, -0.031 ns
+     - 2.223 ns, 0.358 ns, +0.024 ns
    * - Spare cells
      - none
      - 630 gates and flops and 210 ties in 70 clusters (arborg_qpe.spares.txt)

@@ -374,7 +374,43 @@ timer unless a record says otherwise.
      -
      - 0 at both levels of every product
      - 706,888 (140 MHz)
-
+   * - 30-antenna-diodes, run 1 (diodes legalized with the rows)
+     - uncommitted flow
+     - final
+     - -2.566 (160 MHz)
+     - -2.566
+     - -0.020 (160 MHz)
+     -
+     - 0
+     - 701,645 (160 MHz)
+   * - 30-antenna-diodes, run 3 (diodes legalized alone)
+     - uncommitted flow
+     - sign-off of arborg_qpe: every check but routing and drc (one TopMetal1 notch)
+     - +0.319 (140 MHz), sign-off
+     - 0
+     - +0.132 (140 MHz), sign-off
+     -
+     - 1 (140 MHz)
+     - 722,369 (140 MHz)
+   * - 30-antenna-diodes, run 4 (rule check of the ECO stage's wires)
+     - df6bcc4, development tree
+     - make signoff: SIGNOFF PASS of the three macros; the pairs failed on items outside their rows
+     - +0.322 (140 MHz), +0.007 (160 MHz), +0.078 (two-lane), sign-off
+     - 0
+     - +0.132 (140 MHz), +0.028 (160 MHz), +0.151 (two-lane), sign-off
+     -
+     - 0
+     - 722,405 (140 MHz)
+   * - 30-antenna-diodes, release run of 1.5
+     - c72c665 (v1.5), clean checkout
+     - make signoff: three products, 60 of 61 steps (the 160 MHz exit criteria fail on arborg_pair_160's
+       listed miss); SIGNOFF PASS of the three macros, SIGNOFF OPEN of the three pairs
+     - +0.322 (140 MHz), +0.007 (160 MHz), +0.078 (two-lane), sign-off
+     - 0
+     - +0.132 (140 MHz), +0.028 (160 MHz), +0.151 (two-lane), sign-off
+     -
+     - 0 at both levels of every product
+     - 722,405 (140 MHz)
 Clock figures by layout
 -----------------------
 
@@ -453,6 +489,10 @@ far the clock trees moved between layouts.
      - 2.322, 2.380, 2.209
      - 0.350, 0.322, 0.354
      - -0.043, +0.024, +0.020
+   * - 30-antenna-diodes, 140 MHz, 160 MHz and two-lane layouts of release 1.5
+     - 2.241, 2.351, 2.223
+     - 0.262, 0.297, 0.358
+     - -0.031, +0.046, +0.024
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of each configuration, written by
 ``signoff run CONFIGURATION --record`` (``SIGNOFF_RECORD=1 make signoff``), and sign-off's record check

@@ -23,46 +23,52 @@ with the 160 MHz grade in arborg_qpe_160.png (make readme-picture GRADE=160).*
 readme-picture GRADE=l2. Its placement, with registers coloured by unit and
 the global router's gcells over capacity, is in arborg_qpe_l2_units.png.*
 
-**Release 1.4** mends the engine for an abort acted on at the start of a
-factorisation, a substitution or a line-search trial. Such an abort ended the
-solve while operations of the phase before were still in flight: the next
-solve could read NONFINITE that it never produced, an aborted solve could lose
-a NONFINITE that its last phase did produce, and the lane's clock kept running
-while the engine waited. The result words now wait until the engine has
-settled (rtl/qpe_sequencer.sv, the only RTL change, for two failing core
-testbench cases). Each of the three products is laid out afresh from the
-mended sources in its outline and pins of release 1.3: the 140 MHz macro
-(arborg_qpe), the 160 MHz grade (arborg_qpe_160) and the two-lane
-derivative (arborg_qpe_l2). Release 1.4 is commit 968f031,
-tagged v1.4. Its `make signoff` on a clean checkout (build/ an empty cache
-folder, empty HOME) passed 55 of 55 steps in 71 min 36 s, the three products
-side by side: SIGNOFF PASS for arborg_qpe, arborg_qpe_160 and arborg_qpe_l2
-(30 checks each), SIGNOFF OPEN for arborg_pair, arborg_pair_160 and
-arborg_pair_l2 (28 checks each) with every failed item under a 'tool:' row,
-6 of 6 exit criteria from each package, and the two grades' chain timing
-abutted (run record Settled result words and release 1.4, section Release
-run of 1.4).
+**Release 1.5** puts antenna diodes at both ends of every net that crosses a
+block's edge, where the streams of release 1.4 broke the kit's antenna rule
+unseen by the router's own check: on the two-lane derivative an input ran
+1.1 mm of Metal5 to a hold buffer's gate with no diode, and in the 140 MHz
+pair three chain nets were open at Metal4 behind an engine's result_in pins.
+Each product has 1,827 diodes, beside every input pin and each gate behind
+it, every memory input that logic drives and each gate behind a memory
+output, and each pair 1,038 more at the engines' edges and its own inputs.
+The three products and their pairs are laid out again from the sources of
+release 1.4, in the same outlines and pins: the 140 MHz macro (arborg_qpe),
+the 160 MHz grade (arborg_qpe_160) and the two-lane derivative
+(arborg_qpe_l2). Release 1.5 is commit c72c665, tagged v1.5. Its `make
+signoff` on a clean checkout (build/ an empty cache folder, empty HOME)
+ran 61 steps in 107 min 19 s, 60 of them passed, the three products side by side:
+SIGNOFF PASS for arborg_qpe, arborg_qpe_160 and arborg_qpe_l2 (30 checks
+each), SIGNOFF OPEN for arborg_pair, arborg_pair_160 and arborg_pair_l2 (28
+checks each), both antenna decks clean on all six streams, and the two
+grades' chain timing abutted. Every failed pair item is under a 'tool:' row
+but one: arborg_pair_160's min_period at u_engine0/clk, 1.6 ps short, a miss
+listed in signoff/pending; so the 160 MHz package meets 5 of its 6 exit
+criteria and that step fails, and the other two packages meet 6 of 6 (run
+record Antenna diodes at the blocks' edges and release 1.5, section Release
+run of 1.5).
 
-What changed since 1.3: the sequencer's result sender; the core testbench's
-abort sweep (tests/unit/core, with the abort points that model/abort_points.c
-writes from the reference model); the 140 MHz macro's own flow settings
-(flow/config_140.mk), with the outline in the limits given rather than sized
-from the netlist, the reset tree, the routed margins of the derivative, and
-setup passes before and after the routed repair (flow/eco_repair_140.tcl);
-the proof of every routed netlist through a copy with the routed repair's pin
-swaps put back (make final-equivalence); the pair's 'tool:' rows narrowed to
-the items that their reason covers (signoff/pending); and `make signoff`,
-which builds release 1.4 only.
+What changed since 1.4: the antenna diodes (flow/antenna_diodes.tcl, the
+global route stage's hook, and flow/pair/layout.tcl); a rule check of the
+ECO stage's wires by the detailed router's checker in OpenROAD, with the
+flagged nets routed again before and after the timing repair
+(flow/eco.tcl, flow/route_check.tcl), since the router had left a TopMetal1
+notch within one net; setup passes that route again any net a repair left
+without wires; a cumulative antenna deck of the project's own beside the
+kit's deck made stricter (scripts/antenna_cumulative.drc,
+scripts/antenna_strict.py), both run on every macro and pair stream by `make
+signoff`; and `make signoff`, which builds release 1.5 only. The RTL, the
+constraints, the floorplans and the function are those of release 1.4.
 
 Earlier releases build from their tags: v1.0 (commit 817f5d1), v1.1
-(48d2d97), v1.2 (d409c36) and v1.3 (5778e85), where `make signoff` builds
-release 1.3 and `make signoff RELEASE=1.0`, `1.1` or `1.2` the earlier ones.
-Release 1.1's layout ECO on the 1.0 database (eco/engine_id.mk,
-flow/eco_engine_id.tcl and the scripts that eco/README.rst lists, with its
-sign-off configurations signoff/arborg_qpe_eco.toml and arborg_pair_eco.toml)
-stays in the tree but is no longer part of the build or of CI; it runs at
-commit 5778e85. Its RTL and testbench patches (eco/) still apply to every
-product's copy of the sources.
+(48d2d97), v1.2 (d409c36), v1.3 (5778e85) and v1.4 (968f031). At v1.4 `make
+signoff` builds release 1.4; at v1.3 it builds release 1.3, and `make signoff
+RELEASE=1.0`, `1.1` or `1.2` the earlier ones. Release 1.1's layout ECO on the 1.0
+database (eco/engine_id.mk, flow/eco_engine_id.tcl and the scripts that
+eco/README.rst lists, with its sign-off configurations
+signoff/arborg_qpe_eco.toml and arborg_pair_eco.toml) stays in the tree but
+is no longer part of the build or of CI; it runs at commit 5778e85. Its RTL
+and testbench patches (eco/) still apply to every product's copy of the
+sources.
 
 The RTL was frozen at commit 3d08e71 and has changed twice since, each time
 for a failing check: the sequencer's one-hot phase copy got an initial value
@@ -71,31 +77,32 @@ result sender waits for the engine to settle (release 1.4).
 
 ## Targets and measured results
 
-One table for each product. Figures come from the release run of 1.4 on a
-clean checkout of commit 968f031 unless a row says otherwise; the run records
-are in runs/.
+One table for each product. Figures come from the release run of 1.5 on a
+clean checkout of commit c72c665 unless a row says otherwise; the run
+records are in runs/.
 
 ### 140 MHz macro (arborg_qpe)
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Full-size iteration, one trial, LANES = 1 | at most 36,000 cycles | 34,538 cycles (margin 1,462), 4.05 iterations per 1 ms | met (sign-off's goals) |
-| Function | the specification's, bit for bit against the model | locked testbench passes; core testbench with the abort sweep; coverage 99.41% of lines and 98.82% of branches; mutants 30 of 30 and 16 of 20; final netlist proved against the RTL (make final-equivalence) | met |
-| Size | about 32,000 cells, corrected to 34,000 | 33,801 cells after synthesis (sign-off's size check), 43,353 after layout without fill | recorded |
-| Outline and pins | 1.5 aspect, 53% at the first floorplan, frozen at 1,270.08 x 1,905.12 um | 2.4197 mm2; outline and every pin equal to release 1.3's (scripts/compare_pins.py against the floorplan of v1.3) | met |
-| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 7.142 ns | +0.054 ns | met |
-| Hold slack, every corner | not negative | +0.064 ns | met |
+| Function | the specification's, bit for bit against the model | locked testbench passes; core testbench with the abort sweep; coverage 99.41% of lines and 98.83% of branches; mutants 30 of 30 and 16 of 20; final netlist proved against the RTL (make final-equivalence) | met |
+| Size | about 32,000 cells, corrected to 34,000 | 33,801 cells after synthesis (sign-off's size check), 46,061 after layout without fill, 1,827 antenna diodes among them | recorded |
+| Outline and pins | 1.5 aspect, 53% at the first floorplan, frozen at 1,270.08 x 1,905.12 um | 2.4197 mm2; outline and every pin equal to release 1.4's (scripts/compare_pins.py against the 1.4 layout rebuilt from v1.4) | met |
+| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 7.142 ns | +0.322 ns | met |
+| Hold slack, every corner | not negative | +0.132 ns | met |
 | Slew, capacitance and fanout limits | Liberty's | no pin over | met |
 | Chain and AXI4-Lite port budgets | 2.5 ns and 7.1 ns | met at sign-off (sdc and clocks pass) | met |
-| Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.322 ns (make clock-report) | met |
-| Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.350 ns | met |
-| Mean arrival of aclk against clk | within 0.15 ns | aclk 0.043 ns earlier | met |
-| Idle standard-cell power | at most 15% of full load | 13.09% (4.257 against 32.519 mW, make power-ratio) | met |
-| Static IR drop, macro share | 2% | 0.082% VDD, 0.079% VSS, fed at the chip's strap crossings | met |
+| Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.241 ns (make clock-report) | met |
+| Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.262 ns | met |
+| Mean arrival of aclk against clk | within 0.15 ns | aclk 0.031 ns earlier | met |
+| Idle standard-cell power | at most 15% of full load | 13.01% (4.223 against 32.456 mW, make power-ratio) | met |
+| Static IR drop, macro share | 2% | 0.081% VDD, 0.079% VSS, fed at the chip's strap crossings | met |
 | DRC and LVS | clean | clean at both levels, the abutted seam included (memories as the kit's black boxes) | met |
 | Scan shift, 8 chains at 25 MHz | every chain | 8 chains of 698 or 699 flops shift through the final netlist | met (make scan-sim) |
-| Liberty port timing against the macro's STA | within 100 ps | worst 38.4 ps at slow, 34.6 typical, 26.9 fast | met (make check-views) |
-| Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +1.832 ns, hold +0.831 ns, 0 cells; flat pair timing: setup +0.053 ns, hold +0.064 ns | met |
+| Liberty port timing against the macro's STA | within 100 ps | worst 30.5 ps at slow, 28.8 typical, 24.5 fast | met (make check-views) |
+| Two abutted instances, no cells between | chain timing met | chains by the Liberty views: setup +1.595 ns, hold +0.896 ns, 0 cells; flat pair timing: setup +0.320 ns, hold +0.132 ns | met |
+| Antenna rule | the technology LEF's limits | 0 markers by the kit's deck made stricter and by the cumulative deck, on the macro's stream and the pair's (make antenna-strict, make pair-antenna-strict) | met |
 | Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe: SIGNOFF PASS, 30 checks; arborg_pair: SIGNOFF OPEN, 28 checks pass, every failed item under a 'tool:' row | met for the macro, open for the pair |
 
 ### 160 MHz grade (arborg_qpe_160)
@@ -104,22 +111,23 @@ are in runs/.
 |---|---|---|---|
 | Full-size iteration, one trial, LANES = 1 | at most 36,000 cycles; at least 4.5 iterations per 1 ms at 160 MHz | 34,538 cycles, 4.63 iterations per ms | met (sign-off's goals) |
 | Function | the 140 MHz macro's, bit for bit | final netlist proved against the grade's RTL (make final-equivalence) and, through the same copy, against the 140 MHz macro's RTL (make grade-function); locked testbench passes; mutants 30 of 30 and 16 of 20 | met |
-| Size | about 32,000 cells, corrected to 34,000 | 33,800 cells after synthesis, 42,299 after layout without fill | recorded |
+| Size | about 32,000 cells, corrected to 34,000 | 33,800 cells after synthesis, 44,977 after layout without fill, 1,827 antenna diodes among them | recorded |
 | Outline and pins | the 140 MHz macro's | 1,270.08 x 1,905.12 um, outline and every pin equal to the 140 MHz macro's final DEF | met (tests/grade/run.sh pins, sign-off goal die_area_um2) |
-| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 6.25 ns | +0.095 ns | met |
-| Hold slack, every corner | not negative | +0.012 ns | met |
+| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 6.25 ns | +0.007 ns | met |
+| Hold slack, every corner | not negative | +0.028 ns | met |
 | Slew, capacitance and fanout limits | Liberty's | no pin over | met |
 | Chain and AXI4-Lite port budgets | 2.5 ns and 7.1 ns, absolute | met at sign-off (sdc and clocks pass) | met |
-| Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.380 ns | met |
-| Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.322 ns | met |
-| Mean arrival of aclk against clk | within 0.15 ns | aclk 0.024 ns later | met |
-| Idle standard-cell power | at most 15% of full load | 12.94% (4.718 against 36.462 mW at 6.25 ns, make power-ratio GRADE=160) | met |
-| Static IR drop, macro share | 2% | 0.071% VDD, 0.110% VSS, fed at the chip's strap crossings | met |
+| Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.351 ns | met |
+| Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.297 ns | met |
+| Mean arrival of aclk against clk | within 0.15 ns | aclk 0.046 ns later | met |
+| Idle standard-cell power | at most 15% of full load | 12.87% (4.703 against 36.545 mW at 6.25 ns, make power-ratio GRADE=160) | met |
+| Static IR drop, macro share | 2% | 0.072% VDD, 0.108% VSS, fed at the chip's strap crossings | met |
 | DRC and LVS | clean | clean at both levels, the abutted seam included | met |
 | Scan shift, 8 chains at 25 MHz | every chain | 8 chains of 698 or 699 flops | met (make scan-sim GRADE=160) |
-| Liberty port timing against the macro's STA | within 100 ps | worst 27.3 ps at slow, 26.2 typical, 21.5 fast | met (make check-views GRADE=160) |
-| Two abutted instances | chain timing met | chains by the Liberty views: setup +1.985 ns, hold +0.695 ns, 0 cells; flat pair timing: setup +0.095 ns, hold +0.012 ns; one engine of each grade at 140 MHz: setup +1.419 ns, hold +0.702 ns over both orders (make mixed-chain-timing) | met |
-| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_160: SIGNOFF PASS, 30 checks; arborg_pair_160: SIGNOFF OPEN, 28 checks pass, every failed item under a 'tool:' row | met for the macro, open for the pair |
+| Liberty port timing against the macro's STA | within 100 ps | worst 25.8 ps at slow, 27.3 typical, 20.7 fast | met (make check-views GRADE=160) |
+| Two abutted instances | chain timing met | chains by the Liberty views: setup +1.927 ns, hold +0.703 ns, 0 cells; flat pair timing: setup +0.007 ns, hold +0.028 ns; one engine of each grade at 140 MHz: setup +1.496 ns, hold +0.780 ns over both orders (make mixed-chain-timing) | met |
+| Antenna rule | the technology LEF's limits | 0 markers by both decks on the macro's stream and the pair's | met |
+| Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_160: SIGNOFF PASS, 30 checks; arborg_pair_160: SIGNOFF OPEN, 28 checks pass, every failed item under a 'tool:' row but min_period at u_engine0/clk, 1.6 ps short (the engine's slow view gives clk 6.2516 ns), listed in signoff/pending as a miss | met for the macro; the pair open, with one miss |
 
 ### Two-lane derivative (arborg_qpe_l2)
 
@@ -128,23 +136,24 @@ are in runs/.
 | Lanes | 2 (CONFIG[1:0]) | 2, read by the locked testbench | met (sign-off's goals) |
 | Full-size iteration, one trial | at most 12,000 + 24,000 / 2 = 24,000 cycles; at least 5.0 iterations per 1 ms at 140 MHz | 22,525 cycles (margin 1,475), 6.22 iterations per ms | met (sign-off's goals) |
 | Function | the 140 MHz macro's with LANES = 2, bit for bit against the model | locked testbench passes; core testbench at two lanes with the abort sweep; coverage 99.41% of lines and 98.83% of branches; mutants 28 of 30 and 16 of 20; final netlist, spare cells in, proved against the derivative's RTL (make final-equivalence GRADE=l2) | met |
-| Size | planned 50,000 cells | 50,892 cells after synthesis, 63,702 after layout without fill, spares included | recorded |
-| Outline and pins | its own, 1,395.84 x 2,094.12 um (limits' die area) | outline and every pin equal to release 1.3's (scripts/compare_pins.py against the floorplan of v1.3) | met (make check-floorplan GRADE=l2, sign-off goal die_area_um2) |
+| Size | planned 50,000 cells | 50,892 cells after synthesis, 65,640 after layout without fill, spares and 1,827 antenna diodes included | recorded |
+| Outline and pins | its own, 1,395.84 x 2,094.12 um (limits' die area) | outline and every pin equal to release 1.4's (scripts/compare_pins.py against the 1.4 layout rebuilt from v1.4) | met (make check-floorplan GRADE=l2, sign-off goal die_area_um2) |
 | Spare cells | about 1% of the cells, spread over the core | 630 gates and flops and 210 ties in 70 clusters, inputs tied, outputs open (make spare-cells GRADE=l2) | met |
-| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 7.142 ns | +0.152 ns | met |
-| Hold slack, every corner | not negative | +0.131 ns | met |
-| Memory read and write paths | not the thinnest margins | read setup +0.648 ns against the design's +0.152 ns; write hold +0.131 ns, equal to the design's thinnest (make memory-paths GRADE=l2) | read met; write hold ties with the thinnest |
+| Setup slack, slow corner, 5% OCV, 0.21 ns uncertainty | not negative at 7.142 ns | +0.078 ns | met |
+| Hold slack, every corner | not negative | +0.151 ns | met |
+| Memory read and write paths | not the thinnest margins | read setup +0.763 ns against the design's +0.077 ns; write hold +0.162 ns against the design's +0.149 ns (make memory-paths GRADE=l2) | met |
 | Slew, capacitance and fanout limits | Liberty's | no pin over | met |
 | Chain and AXI4-Lite port budgets | 2.5 ns and 7.1 ns | met at sign-off (sdc and clocks pass) | met |
-| Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.209 ns | met |
-| Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.354 ns | met |
-| Mean arrival of aclk against clk | within 0.15 ns | aclk 0.020 ns later | met |
-| Idle standard-cell power | at most 15% of full load | 9.45% (4.169 against 44.122 mW, make power-ratio GRADE=l2) | met |
+| Clock insertion delay | at most 2.7 ns, target 2.4 ns | 2.223 ns | met |
+| Clock skew over all sinks | at most 0.6 ns, target 0.4 ns | 0.358 ns | met |
+| Mean arrival of aclk against clk | within 0.15 ns | aclk 0.024 ns later | met |
+| Idle standard-cell power | at most 15% of full load | 9.54% (4.202 against 44.041 mW, make power-ratio GRADE=l2) | met |
 | Static IR drop, macro share | 2% | 0.091% VDD, 0.080% VSS, fed at the chip's strap crossings | met |
 | DRC and LVS | clean | clean at both levels, the abutted seam included | met |
 | Scan shift, 8 chains at 25 MHz | every chain | 8 chains of 943 or 944 flops | met (make scan-sim GRADE=l2) |
-| Liberty port timing against the macro's STA | within 100 ps | worst 44.1 ps at slow, 40.4 typical, 32.1 fast | met (make check-views GRADE=l2) |
-| Two abutted instances | chain timing met | chains by the Liberty views: setup +1.740 ns, hold +0.846 ns, 0 cells; flat pair timing: setup +0.152 ns, hold +0.131 ns | met |
+| Liberty port timing against the macro's STA | within 100 ps | worst 44.8 ps at slow, 41.5 typical, 33.6 fast | met (make check-views GRADE=l2) |
+| Two abutted instances | chain timing met | chains by the Liberty views: setup +1.512 ns, hold +0.846 ns, 0 cells; flat pair timing: setup +0.077 ns, hold +0.137 ns | met |
+| Antenna rule | the technology LEF's limits | 0 markers by both decks on the macro's stream and the pair's | met |
 | Sign-off | SIGNOFF PASS; pair OPEN on 'tool:' rows alone | arborg_qpe_l2: SIGNOFF PASS, 30 checks; arborg_pair_l2: SIGNOFF OPEN, 28 checks pass, every failed item under a 'tool:' row | met for the macro, open for the pair |
 
 ### Compare points that rest on random cycles
@@ -162,18 +171,23 @@ not each point as the check states it.
 | Layout | Points on random cycles |
 |---|---|
 | arborg_qpe | 125 of 18,911 |
-| arborg_qpe_160 | 41 of 18,911 |
-| arborg_qpe_l2 | 241 of 24,800 |
+| arborg_qpe_160 | 129 of 18,911 |
+| arborg_qpe_l2 | 244 of 24,800 |
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.5's antenna diodes at both ends of every net that crosses a
+  block's edge, in each product and pair, with both antenna decks clean on
+  all six streams; on the 1.4 streams rebuilt from v1.4 the decks fail the
+  faults that the diodes mend (run record Antenna diodes at the blocks'
+  edges and release 1.5).
 - Release 1.4's mend of the abort at a phase start, with the core testbench's
   abort sweep over every assembly, factorisation, substitution and trial start
   of two problems at one and two lanes, which fails on the RTL before the mend
   (run record Settled result words and release 1.4).
-- The three products laid out afresh in their outlines and pins, each signed
+- The three products laid out again in their outlines and pins, each signed
   off with its pair, with its hand-off package, the project's own checks and
   the exit criteria; the chain timing of the two grades abutted in one row.
 - The pair's 'tool:' rows narrowed to the items that their reason covers.
@@ -193,11 +207,14 @@ Closed:
   shift through all eight chains, insertion delay and skew, IR feed points,
   four-state reset, idle power ratio, Liberty against STA, chain timing by the
   Liberty views and flat timing of the pair, spare cells, memory paths.
-- The kit's antenna deck with no credit for diodes or drivers (make
-  antenna-strict), as a chip top sees the nets that cross the macro's edge:
-  0 markers on each of the three 1.4 streams (development build, same final
-  DEFs as the release run); it is seen to fail on a stream with one
-  unprotected 1 mm wire.
+- Two antenna decks on every macro and pair stream, in `make signoff` (make
+  antenna-strict and make pair-antenna-strict): the kit's deck made stricter,
+  so that a diode or driver counts only from the metal that joins it, and the
+  project's cumulative deck, which sums every metal that the net holds once a
+  metal is made and judges the nets that enter the stream across its edge
+  against the technology LEF's limit. Both are seen to fail a stream with one
+  unprotected 1 mm wire, and the cumulative deck one whose wire joins the gate
+  through a Metal3 bridge, which the kit's deck passes.
 
 Open:
 
@@ -212,16 +229,39 @@ Open:
   rows cover whole items: any other hold miss at the pair level, and any other
   net without parasitics, would fall under them too. The flat timing of the
   pair and the chain timing by the Liberty views stand in.
-- The 140 MHz macro's setup slack is +0.054 ns and the 160 MHz grade's hold
-  slack +0.012 ns at sign-off: met, with little margin.
-- The derivative's memory write hold (+0.131 ns) equals its thinnest hold.
+- arborg_pair_160 is open on one item besides its 'tool:' rows: the slack
+  check's min_period at u_engine0/clk misses by 1.6 ps, since the 160 MHz
+  engine's slow Liberty view, written from the flow's own extraction, gives
+  clk a minimum period of 6.2516 ns against the 6.25 ns clock. Sign-off's own
+  extraction of the engine reads its setup +0.007 ns, and so does the pair's
+  flat timing: the grade is met with almost no margin, on a memory read into
+  u_sram_factor2's read_data register (signoff/pending).
+- The two-lane derivative's setup slack is +0.078 ns at sign-off, met with
+  little margin.
+- The cumulative antenna deck lists apart, without judging them, the gates
+  whose driver joins the net only above a metal: about 300 to 370 on each
+  stream, with a sum of every metal up to 959 times the gate area at worst.
+  Its sum counts metal that was covered when the higher metal joined it; the
+  kit's deck made stricter judges those nets metal by metal and finds none
+  over the limit, as did the router's own antenna check after routing.
+- The detailed router's rule checker still flags 4 to 9 slivers on each
+  product after the ECO stage's rounds (Min Width, Min Area and 0.01 um
+  spacing; on the 160 MHz grade and the derivative one of them is on a clock
+  net, which the rounds leave as routed), and sign-off's routing and DRC
+  checks pass them.
+- The chip top's own side of the antenna rule, a diode beside each gate that
+  a macro output drives, is stated in the integration notes and done only in
+  the pair's layout here.
 - Mutants that survive: control 94, 95, 104 and 111 on the one-lane products;
-  data 11 and 19 and control 94, 95, 97 and 106 on the derivative. Data 11
-  (an inverted test enable on the result chain's input clock gate, which then
-  stays open) is new in this draw; the locked testbench cannot see a clock
-  that runs more than it needs to. The others are argued in the run records
-  Testbench strengthening against mutants and coverage and Two-lane
-  derivative. Their proofs stayed undecided.
+  data 2 and 19 and control 94, 95, 97 and 106 on the derivative. Data 2 (bit
+  1 of CONSTANT_ONE inverted in the operand network's select compare) survived
+  in the release run on the derivative, and in the development run on the
+  140 MHz macro as well, where the release run caught it; its cause was not
+  examined. Data 11, which survived release 1.4's run (an inverted test
+  enable on the result chain's input clock gate, which then stays open), was
+  caught in this one. The others are argued in the run records Testbench
+  strengthening against mutants and coverage and Two-lane derivative. Their
+  proofs stayed undecided.
 - The abort sweep leaves out a second start within 33 cycles of the aborted
   solve, the abort's path through the register file at the top level, random
   problems, warm starts and three lanes, and compares only TRIALS[15:0] at an
@@ -248,12 +288,13 @@ of its placed netlist against the 140 MHz macro's RTL; for the derivative the
 early sign-off of its pair; and the tests of the spare-cell listing and of the
 hand-off SDC check. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the three products of release 1.4 to GDS side by
+`make signoff` rebuilds the three products of release 1.5 to GDS side by
 side: for each the synthesis, layout and the proof of its final netlist (and
 for the grade the proof against the 140 MHz macro's RTL, for the derivative
 its spare-cell list and memory path report), the sign-off command of the
-macro and the pair, the hand-off package, the project's own checks and the
-exit criteria; then the two grades of one outline abutted in one row. `make
+macro and the pair, the hand-off package, the project's own checks, the two
+antenna decks on the macro's and the pair's streams (beside the other steps)
+and the exit criteria; then the two grades of one outline abutted in one row. `make
 signoff GRADE=140`, `GRADE=160` or `GRADE=l2` runs one product. Every target
 below takes GRADE=160 or GRADE=l2 to work on that product's layout, package
 and pair. `SIGNOFF_RECORD=1 make signoff` also renews runs/signoff.csv after a
@@ -264,8 +305,8 @@ and `pair-layout`; check targets: `check-floorplan`, `equivalence`,
 `final-equivalence`, `grade-function`, `spare-cells`, `memory-paths`,
 `mixed-chain-timing`, `clock-report`, `ir-sources`, `scan-sim`,
 `reset-check`, `power-ratio`, `check-views`, `pair-timing`,
-`pair-chain-timing`, `edge-report`, `antenna-strict` (about 20 minutes, not
-part of `make signoff`) and `exit-criteria`; `make cases` rewrites
+`pair-chain-timing`, `edge-report`, `antenna-strict` and
+`pair-antenna-strict` (20 to 30 minutes each) and `exit-criteria`; `make cases` rewrites
 tests/cases from the model, and `make readme-picture` draws the picture
 above. Build outputs go to build/, which should be a link to a folder in a
 cache area; every stage reruns only when the content of its inputs changes.
@@ -278,7 +319,8 @@ Required tools:
 - OpenROAD-flow-scripts with the ihp-sg13g2 platform ($FLOW_HOME), OpenROAD,
   Verilator and the IHP SG13G2 PDK ($PDK_ROOT);
 - gcc, GNU make, patch and Python 3 with NumPy, and a Python with the
-  klayout module in $PYTHON_EXE for `make edge-report` and `make antenna-strict`.
+  klayout module in $PYTHON_EXE for `make edge-report` and `make antenna-strict`;
+- KLayout (`klayout`) for the antenna decks.
 
 ## Repository
 
