@@ -73,6 +73,7 @@ step signoff-arborg_qpe_l2 signoff_step "$logs/signoff-arborg_qpe_l2" signoff/ar
 step l2-flow make ci-flow GRADE=l2
 step spare-list-check sh tests/spares/run.sh
 step handoff-sdc-check sh tests/handoff/run.sh
+step view-period-check sh tests/views/run.sh
 
 # the grade's outline and pins against the 140 MHz macro's
 step grade-pins bash tests/grade/run.sh pins build/arborg_qpe/placed.def build/arborg_qpe_160/placed.def

@@ -54,11 +54,17 @@ VIEW_LIMIT_NS := 0.1
 # them as ordinary inputs of their clocks.
 VIEW_PLAIN_INPUTS := rst_n clk aresetn aclk
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/$(corner)_compare.txt)
+# Each view's minimum clock periods must also lie within the product's clock periods
+# (scripts/check_view_period.py).
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/$(corner)_compare.txt) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODELS)/arborg_qpe_$(corner).lib) $(QPE_FUNC_SDC) scripts/check_view_period.py
 	status=0; for corner in $(VIEW_CORNERS); do \
 	  cat $(VIEW_CHECK)/$${corner}_compare.txt; \
 	  tail -n 1 $(VIEW_CHECK)/$${corner}_compare.txt | grep -q "^$$corner: PASS" || status=1; \
-	done; exit $$status
+	done; \
+	$(PYTHON) scripts/check_view_period.py --sdc $(QPE_FUNC_SDC) \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODELS)/arborg_qpe_$(corner).lib) || status=1; \
+	exit $$status
 
 # The comparison is kept when it fails too, so that the exit criteria can read its figure.
 # The port tables stay, since the exit criteria hold each comparison to the tables it was made from.
