@@ -79,6 +79,36 @@ antenna-strict: final
 	$(PYTHON) scripts/antenna_strict.py --gds $(QPE_BUILD)/final.gds --top $(DESIGN) --tech-lef $(TECH_LEF) \
 	  --work $(ANTENNA_WORK) --threads 4
 
+# Antenna diodes of the final layout as the integration notes (Antennas) state them: a diode on the net
+# within 20 um of every input pin and each gate on its net and of each gate behind a memory or engine
+# output, and within 80 um of every memory or engine input that logic drives, whose diodes the legalizer
+# spreads along the memory's edge (scripts/check_antenna_diodes.tcl; the ECO stage adds them to the same
+# bounds, flow/eco.mk). The check is first run with the diodes of the clk pin's net taken off, and must
+# find that pin then.
+DIODE_CHECK = CHECK_LEFS="$(1)" CHECK_DEF=$(2) CHECK_REPORT=$(3) CHECK_DIODE_REACH=20 CHECK_BLOCK_INPUT_REACH=80 \
+  CHECK_TIE_CELLS='sg13g2_tie*' $(4) openroad -no_splash -exit scripts/check_antenna_diodes.tcl
+.PHONY: antenna-diodes pair-antenna-diodes
+antenna-diodes: final
+	rm -rf $(QPE_BUILD)/antenna_diodes && mkdir -p $(QPE_BUILD)/antenna_diodes
+	$(call DIODE_CHECK,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF),$(QPE_BUILD)/final.def,\
+	  $(QPE_BUILD)/antenna_diodes/stripped.rpt,CHECK_STRIP=clk) > $(QPE_BUILD)/antenna_diodes/stripped.log 2>&1 \
+	  || { tail -5 $(QPE_BUILD)/antenna_diodes/stripped.log; exit 1; }
+	grep "^antenna diodes: the check finds" $(QPE_BUILD)/antenna_diodes/stripped.log
+	$(call DIODE_CHECK,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF),$(QPE_BUILD)/final.def,\
+	  $(QPE_BUILD)/antenna_diodes/check.rpt) > $(QPE_BUILD)/antenna_diodes/check.log 2>&1 \
+	  || { grep "^MISS" $(QPE_BUILD)/antenna_diodes/check.rpt | head -20; tail -2 $(QPE_BUILD)/antenna_diodes/check.log; exit 1; }
+	tail -2 $(QPE_BUILD)/antenna_diodes/check.log
+
+pair-antenna-diodes: $(PAIR_BUILD)/final.def
+	rm -rf $(PAIR_BUILD)/antenna_diodes && mkdir -p $(PAIR_BUILD)/antenna_diodes
+	$(call DIODE_CHECK,$(PAIR_LEFS),$(PAIR_BUILD)/final.def,$(PAIR_BUILD)/antenna_diodes/stripped.rpt,CHECK_STRIP=clk) \
+	  > $(PAIR_BUILD)/antenna_diodes/stripped.log 2>&1 || { tail -5 $(PAIR_BUILD)/antenna_diodes/stripped.log; exit 1; }
+	grep "^antenna diodes: the check finds" $(PAIR_BUILD)/antenna_diodes/stripped.log
+	$(call DIODE_CHECK,$(PAIR_LEFS),$(PAIR_BUILD)/final.def,$(PAIR_BUILD)/antenna_diodes/check.rpt) \
+	  > $(PAIR_BUILD)/antenna_diodes/check.log 2>&1 \
+	  || { grep "^MISS" $(PAIR_BUILD)/antenna_diodes/check.rpt | head -20; tail -2 $(PAIR_BUILD)/antenna_diodes/check.log; exit 1; }
+	tail -2 $(PAIR_BUILD)/antenna_diodes/check.log
+
 # the same decks on the pair's stream, with the engines' streams and their memories inside
 PAIR_ANTENNA_WORK := $(PAIR_BUILD)/antenna_strict
 .PHONY: pair-antenna-strict

@@ -117,6 +117,8 @@ run_product() {
   fi
   # the stream by the kit's antenna deck made stricter, as a chip top sees the nets at the macro's edge
   background_step antenna-strict mk antenna-strict
+  # a diode beside each end of every net that crosses the macro's edge or a memory's
+  step antenna-diodes mk antenna-diodes
   step views mk views
 
   # sign-off of the macro, its hand-off package, then its own checks
@@ -136,6 +138,7 @@ run_product() {
   # arborg_pair to GDS from the package, its sign-off, flat timing and chain timing by the models
   step pair-layout mk pair-layout
   background_step pair-antenna-strict mk pair-antenna-strict
+  step pair-antenna-diodes mk pair-antenna-diodes
   step "signoff-$pair_name" signoff_step "$pair_config"
   step pair-flat-timing mk pair-timing
   step pair-chain-timing mk pair-chain-timing
