@@ -156,7 +156,7 @@ CTS_KEY := $(call key,$(PLACE_CHECK_KEY),flow/cts.mk flow/clock_trunk.tcl flow/c
 GRT_KEY := $(call key,$(CTS_KEY),flow/route.mk flow/route_layers.tcl flow/antenna_diodes.tcl flow/antenna_diode_procs.tcl)
 ROUTE_KEY := $(call key,$(GRT_KEY),flow/route.mk $(GRADE_ROUTE_FILES) tools/hooks/route_clock.tcl)
 ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.mk $(GRADE_ECO_FILES) flow/eco.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/route_layers.tcl \
-  $(ECO_REPAIR_TCL) flow/route_check.tcl)
+  $(ECO_REPAIR_TCL) flow/route_check.tcl flow/antenna_diode_procs.tcl flow/antenna_diode_mend.tcl)
 FINAL_KEY := $(call key,$(ECO_KEY),flow/final_image.tcl)
 
 .PHONY: ci synth netlist floorplan place cts grt route eco final readme-picture equivalence final-equivalence check-floorplan ci-flow clean-flow signoff \

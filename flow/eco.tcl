@@ -122,6 +122,13 @@ proc route_edits {} {
   set ::edited {}
 }
 
+# Antenna diodes (flow/antenna_diode_procs.tcl): every buffer this stage puts on a net whose ends carry
+# diodes takes the net's far end behind it, diodes and all, so each repair below is followed by a pass that
+# puts a diode beside every end left without one.
+source $::env(ANTENNA_DIODE_PROCS)
+source $::env(ANTENNA_DIODE_MEND)
+set ::diode_master [antenna_diode_master $::env(ANTENNA_DIODE_CELL)]
+
 set ::edited {}
 extract
 note "routed database: [clock_figures]"
@@ -278,6 +285,91 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
   note "round $round: [clock_figures]"
 }
 
+# read captures
+# A memory's read data leaves it about 5.4 ns after its clock at the slow corner, and the register that
+# takes it sits one or two buffers away, so where such a path ends under ECO_READ_SETUP_MARGIN no repair of
+# logic can mend it. The capture register's clock is taken later instead: a buffer (ECO_READ_DELAY_CELL)
+# goes before the clock pins of those registers, one for each net that drives them, where the register's
+# own launches have ECO_READ_LAUNCH_SLACK to spare at the slow corner, its data has ECO_READ_HOLD_SLACK of
+# hold at the fast corner, and its clock, ECO_READ_DELAY later, still arrives by ECO_READ_LATEST, inside
+# the specification's insertion delay target.
+proc read_captures {} {
+  set sinks [dict create]
+  set latest $::env(ECO_READ_LATEST)
+  foreach clock {clk aclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set sinks [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+  }
+  set groups [dict create]
+  set count 0
+  set skipped 0
+  foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_READ_SETUP_MARGIN)] {
+    set start [get_cells -of_objects [get_property $path startpoint]]
+    if {[get_property $start ref_name] ne $::env(SRAM_NAME)} {
+      continue
+    }
+    set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    if {![dict exists $sinks $register]} {
+      continue
+    }
+    set clock_pin [dict get $sinks $register]
+    set launch [find_timing_paths -from [get_cells $register] -corner slow -path_delay max]
+    set hold [find_timing_paths -to [get_property $path endpoint] -corner fast -path_delay min]
+    if {([llength $launch] && [get_property [lindex $launch 0] slack] < $::env(ECO_READ_LAUNCH_SLACK))
+        || ([llength $hold] && [get_property [lindex $hold 0] slack] < $::env(ECO_READ_HOLD_SLACK))
+        || [arrival $clock_pin] + $::env(ECO_READ_DELAY) > $latest} {
+      incr skipped
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    incr count
+  }
+  if {!$count} {
+    note "read captures: none under [format %.3f $::env(ECO_READ_SETUP_MARGIN)] ns that can take a later clock\
+ ($skipped left as they are)"
+    return
+  }
+  global_route -start_incremental
+  dict for {net pins} $groups {
+    set buffer [insert_buffer -buffer_cell $::env(ECO_READ_DELAY_CELL) -load_pins $pins -buffer_name read_capture \
+      -net_name read_capture]
+    set inst [$::block findInst [get_full_name $buffer]]
+    $inst setDoNotTouch 1
+    lappend ::edited $inst
+  }
+  route_edits
+  extract
+  note "read captures: $::env(ECO_READ_DELAY_CELL) before $count registers that take memory read data, on\
+ [dict size $groups] clock nets ($skipped left as they are): [clock_figures]"
+  note "read captures: [timing_figures]"
+}
+read_captures
+
+# diodes
+# Each end of a net that crosses the macro's edge or a memory's, as the layout stands, that has no diode on
+# its net within ANTENNA_DIODE_REACH um (ANTENNA_INPUT_REACH um of a memory input) gets one beside it; the
+# new diodes alone are legalized and their nets routed again.
+proc mend_diodes {name} {
+  global_route -start_incremental
+  lassign [antenna_diode_mend $::block $::diode_master \
+    [expr {round($::env(ANTENNA_DIODE_GAP) * [$::block getDbUnitsPerMicron])}] \
+    [expr {round($::env(ANTENNA_DIODE_REACH) * [$::block getDbUnitsPerMicron])}] \
+    [expr {round($::env(ANTENNA_INPUT_REACH) * [$::block getDbUnitsPerMicron])}] $::env(ANTENNA_TIE_CELLS) {} \
+    antenna_eco] added counts
+  if {![llength $added]} {
+    global_route -end_incremental
+    note "diodes $name: every end has its diode"
+    return
+  }
+  set ::edited $added
+  route_edits
+  extract
+  note "diodes $name: [llength $added] added ([join [lmap {kind n} $counts { format "%s %d" $kind $n }] {, }]):\
+ [timing_figures]"
+}
+
 # nets next to themselves
 # The router checks no spacing between two pieces of one net, and its routes can leave them closer than
 # the layer allows (a TopMetal1 notch on one layout). The detailed router's own rule checker, run in
@@ -346,6 +438,7 @@ if {[llength $nets]} {
 # go to the router's own routed repair, which routes and extracts each round again.
 source $::env(ECO_REPAIR_TCL)
 extract
+mend_diodes after_repair
 
 set nets [flagged_nets after_repair]
 if {[llength $nets]} {
@@ -353,6 +446,7 @@ if {[llength $nets]} {
   source $::env(ECO_RECHECK_REPAIR)
   extract
   note "route check after_repair: routed repair again: [timing_figures]"
+  mend_diodes "after the repair again"
 }
 flagged_nets end
 note "after the stage: [clock_figures]"
