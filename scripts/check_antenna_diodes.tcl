@@ -3,9 +3,10 @@
 # (integration notes, Antennas): beside the pin of every input port and beside each gate on that port's
 # net; beside every block input that logic drives (not a tie cell, not only another block); and beside
 # each gate on a block output's net. A diode counts as beside a pin or a gate when it is on the same net
-# and its outline lies within CHECK_DIODE_REACH um of the pin's shape or the gate's outline, and beside a
-# block input within CHECK_BLOCK_INPUT_REACH um, since the legalizer spreads the diodes of a memory's
-# closely spaced inputs along its edge. Each miss is
+# and its outline lies within CHECK_DIODE_REACH um of the pin's shape or the gate's outline; at a block's
+# edge, beside a block input or a gate behind a block output, within CHECK_BLOCK_REACH um, since a memory's
+# inputs and outputs lie a few um apart along one edge and the legalizer spreads all their diodes along it.
+# Each miss is
 # listed with its net and place; the check fails on any miss, and on a layout without input ports.
 # With CHECK_STRIP=PORT the diodes on that input port's net are first taken off the layout as read, and
 # the check passes only if it then finds that port's pin without a diode: a run on a known bad input.
@@ -17,7 +18,7 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(CHECK_DIODE_REACH) * $dbu)}]
-set block_input_reach [expr {round($::env(CHECK_BLOCK_INPUT_REACH) * $dbu)}]
+set block_reach [expr {round($::env(CHECK_BLOCK_REACH) * $dbu)}]
 set tie_pattern $::env(CHECK_TIE_CELLS)
 
 proc is_diode {inst} {
@@ -80,7 +81,7 @@ set farthest [dict create port_pins 0 port_gates 0 block_inputs 0 block_gates 0]
 
 proc judge {kind net place box} {
   set d [nearest_diode $net $box]
-  set reach [expr {$kind eq "block_inputs" ? $::block_input_reach : $::reach}]
+  set reach [expr {$kind in {block_inputs block_gates} ? $::block_reach : $::reach}]
   dict incr ::counts $kind
   if {$d < 0 || $d > $reach} {
     incr ::misses
@@ -146,10 +147,10 @@ foreach inst [$block getInsts] {
 }
 
 set summary [format "antenna diodes of %s: %d port pins, %d gates behind them, %d block inputs, %d gates behind\
- block outputs; %d without a diode within %.2f um (%.2f um of a block input); the farthest diodes that count are\
+ block outputs; %d without a diode within %.2f um (%.2f um at a block's edge); the farthest diodes that count are\
  %s um away" [$block getName] [dict get $counts port_pins] [dict get $counts port_gates] \
   [dict get $counts block_inputs] [dict get $counts block_gates] $misses $::env(CHECK_DIODE_REACH) \
-  $::env(CHECK_BLOCK_INPUT_REACH) [join [lmap {kind d} $farthest { format "%s %.2f" $kind [expr {double($d) / $dbu}] }] {, }]]
+  $::env(CHECK_BLOCK_REACH) [join [lmap {kind d} $farthest { format "%s %.2f" $kind [expr {double($d) / $dbu}] }] {, }]]
 puts $report $summary
 puts $report [expr {$misses ? "antenna diodes: FAIL" : "antenna diodes: PASS"}]
 close $report

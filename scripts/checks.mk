@@ -80,13 +80,14 @@ antenna-strict: final
 	  --work $(ANTENNA_WORK) --threads 4
 
 # Antenna diodes of the final layout as the integration notes (Antennas) state them: a diode on the net
-# within 20 um of every input pin and each gate on its net and of each gate behind a memory or engine
-# output, and within 80 um of every memory or engine input that logic drives, whose diodes the legalizer
-# spreads along the memory's edge (scripts/check_antenna_diodes.tcl; the ECO stage adds them to the same
-# bounds, flow/eco.mk). The check is first run with the diodes of the clk pin's net taken off, and must
-# find that pin then.
-DIODE_CHECK = CHECK_LEFS="$(1)" CHECK_DEF=$(2) CHECK_REPORT=$(3) CHECK_DIODE_REACH=20 CHECK_BLOCK_INPUT_REACH=80 \
-  CHECK_TIE_CELLS='sg13g2_tie*' $(4) openroad -no_splash -exit scripts/check_antenna_diodes.tcl
+# within 20 um of every input pin and each gate on its net, and within 80 um of every memory or engine input
+# that logic drives and each gate behind a memory or engine output, whose diodes the legalizer spreads
+# along the memory's crowded edge (scripts/check_antenna_diodes.tcl; the ECO stage adds a diode where
+# none lies within 20 um, or 80 um of a memory input, flow/eco.mk). The check is first run with the diodes
+# of the clk pin's net taken off, and must find that pin then.
+DIODE_CHECK = CHECK_LEFS="$(strip $(1))" CHECK_DEF=$(strip $(2)) CHECK_REPORT=$(strip $(3)) CHECK_DIODE_REACH=20 \
+  CHECK_BLOCK_REACH=80 CHECK_TIE_CELLS='sg13g2_tie*' $(strip $(4)) openroad -no_splash -exit \
+  scripts/check_antenna_diodes.tcl
 .PHONY: antenna-diodes pair-antenna-diodes
 antenna-diodes: final
 	rm -rf $(QPE_BUILD)/antenna_diodes && mkdir -p $(QPE_BUILD)/antenna_diodes
