@@ -2,12 +2,12 @@
 # Every net that crosses the edge of this layout or of a block inside it must carry a diode at each end
 # (integration notes, Antennas): beside the pin of every input port and beside each gate on that port's
 # net; beside every block input that logic drives (not a tie cell, not only another block); and beside
-# each gate on a block output's net. A diode counts as beside a pin or a gate when it is on the same net
-# and its outline lies within CHECK_DIODE_REACH um of the pin's shape or the gate's outline; at a block's
-# edge, beside a block input or a gate behind a block output, within CHECK_BLOCK_REACH um, since a memory's
-# inputs and outputs lie a few um apart along one edge and the legalizer spreads all their diodes along it.
-# Each miss is
-# listed with its net and place; the check fails on any miss, and on a layout without input ports.
+# each gate on a block output's net. Each end needs a diode of its own: on the same net, with its outline
+# within CHECK_DIODE_REACH um of the pin's shape or the gate's outline, or at a block's edge, beside a
+# block input or a gate behind a block output, within CHECK_BLOCK_REACH um, since a memory's inputs and
+# outputs lie a few um apart along one edge and the legalizer spreads all their diodes along it. The ends
+# of each net are matched to its diodes (a maximum matching), and each end left unmatched is listed as a
+# miss with its net and place; the check fails on any miss, and on a layout without input ports.
 # With CHECK_STRIP=PORT the diodes on that input port's net are first taken off the layout as read, and
 # the check passes only if it then finds that port's pin without a diode: a run on a known bad input.
 foreach lef $::env(CHECK_LEFS) {
@@ -29,21 +29,6 @@ proc gap {a b} {
   set dx [expr {max(0, [$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
   set dy [expr {max(0, [$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
   return [expr {$dx + $dy}]
-}
-
-# the nearest diode on the net to a box, in DEF units, or -1 where the net has none
-proc nearest_diode {net box} {
-  set best -1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[is_diode $inst]} {
-      set d [gap [$inst getBBox] $box]
-      if {$best < 0 || $d < $best} {
-        set best $d
-      }
-    }
-  }
-  return $best
 }
 
 # standard-cell gates on a net: input pins of cells that are neither blocks nor diodes, once per cell
@@ -78,19 +63,13 @@ set report [open $::env(CHECK_REPORT) w]
 set misses 0
 set counts [dict create port_pins 0 port_gates 0 block_inputs 0 block_gates 0]
 set farthest [dict create port_pins 0 port_gates 0 block_inputs 0 block_gates 0]
+# net -> list of ends {kind reach box place}
+set ends [dict create]
 
-proc judge {kind net place box} {
-  set d [nearest_diode $net $box]
+proc add_end {net kind box place} {
   set reach [expr {$kind in {block_inputs block_gates} ? $::block_reach : $::reach}]
+  dict lappend ::ends $net [list $kind $reach $box $place]
   dict incr ::counts $kind
-  if {$d < 0 || $d > $reach} {
-    incr ::misses
-    set what [expr {$d < 0 ? "no diode on the net" : [format "nearest diode %.2f um away" [expr {double($d) / $::dbu}]]}]
-    puts $::report [format "MISS %-12s net %s at %s (%.2f, %.2f): %s" $kind [$net getName] $place \
-      [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] $what]
-  } elseif {$d > [dict get $::farthest $kind]} {
-    dict set ::farthest $kind $d
-  }
 }
 
 # input ports: the pin, and each gate on its net
@@ -103,9 +82,9 @@ foreach bterm [$block getBTerms] {
   if {![llength $boxes]} {
     error "antenna diodes: input port [$bterm getName] has no pin shape"
   }
-  judge port_pins $net "pin [$bterm getName]" [lindex $boxes 0]
+  add_end $net port_pins [lindex $boxes 0] "pin [$bterm getName]"
   foreach inst [gates $net] {
-    judge port_gates $net "gate [$inst getName]" [$inst getBBox]
+    add_end $net port_gates [$inst getBBox] "gate [$inst getName]"
   }
 }
 if {![dict get $counts port_pins]} {
@@ -135,14 +114,83 @@ foreach inst [$block getInsts] {
         }
       }
       if {$logic && !$tied} {
-        judge block_inputs $net "input [$inst getName]/[[$iterm getMTerm] getName]" [$iterm getBBox]
+        add_end $net block_inputs [$iterm getBBox] "input [$inst getName]/[[$iterm getMTerm] getName]"
       }
     } elseif {[$iterm isOutputSignal]} {
       foreach gate [gates $net] {
-        judge block_gates $net "gate [$gate getName] behind [$inst getName]/[[$iterm getMTerm] getName]" \
-          [$gate getBBox]
+        add_end $net block_gates [$gate getBBox] "gate [$gate getName] behind [$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
+  }
+}
+
+# Kuhn's augmenting paths: end i takes a diode within its reach, moving an earlier end to another one
+proc augment {i} {
+  foreach j [lindex $::adjacent $i] {
+    if {[info exists ::visited($j)]} {
+      continue
+    }
+    set ::visited($j) 1
+    if {![info exists ::owner($j)] || [augment $::owner($j)]} {
+      set ::owner($j) $i
+      return 1
+    }
+  }
+  return 0
+}
+
+dict for {net net_ends} $ends {
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[is_diode [$iterm getInst]]} {
+      lappend diodes [[$iterm getInst] getBBox]
+    }
+  }
+  set ::adjacent {}
+  set distances {}
+  foreach end $net_ends {
+    lassign $end kind end_reach box
+    set near {}
+    set row {}
+    for {set j 0} {$j < [llength $diodes]} {incr j} {
+      set d [gap [lindex $diodes $j] $box]
+      lappend row $d
+      if {$d <= $end_reach} {
+        lappend near $j
+      }
+    }
+    lappend ::adjacent $near
+    lappend distances $row
+  }
+  array unset ::owner
+  for {set i 0} {$i < [llength $net_ends]} {incr i} {
+    array unset ::visited
+    augment $i
+  }
+  set matched [dict create]
+  foreach j [array names ::owner] {
+    dict set matched $::owner($j) $j
+  }
+  for {set i 0} {$i < [llength $net_ends]} {incr i} {
+    lassign [lindex $net_ends $i] kind end_reach box place
+    set row [lindex $distances $i]
+    if {[dict exists $matched $i]} {
+      set d [lindex $row [dict get $matched $i]]
+      if {$d > [dict get $farthest $kind]} {
+        dict set farthest $kind $d
+      }
+      continue
+    }
+    incr misses
+    if {![llength $diodes]} {
+      set what "no diode on the net"
+    } elseif {[tcl::mathfunc::min {*}$row] <= $end_reach} {
+      set what "the [llength [lindex $::adjacent $i]] diodes within reach serve the net's other ends"
+    } else {
+      set what [format "nearest diode %.2f um away" [expr {double([tcl::mathfunc::min {*}$row]) / $dbu}]]
+    }
+    puts $report [format "MISS %-12s net %s at %s (%.2f, %.2f): %s" $kind [$net getName] $place \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $what]
   }
 }
 
