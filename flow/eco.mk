@@ -6,10 +6,10 @@
 # pins of registers that take memory read data and end under 0.1 ns of setup slack, where their clocks stay
 # by 2.38 ns (0.02 ns inside the specification's 2.4 ns insertion target) with the buffer's 0.17 ns, as
 # measured on the 160 MHz grade. Then slew, load, setup and hold, with the route stage's margins, and after
-# each repair a diode beside every end of a net across the macro's or a memory's edge that has none on its
-# net within 20 um, or 80 um of a memory input (in release 1.5 the legalizer had put a gate's diode up to
-# 19.4 um from it and a memory input's up to 79 um, along the memory's crowded edge). The diodes' gap from
-# a memory is the macro halo (flow/floorplan.mk).
+# each repair a diode beside every end of a net across the macro's or a memory's edge that has no diode of
+# its own on its net within 20 um, or 80 um of a memory input (in release 1.5 the legalizer had put a
+# gate's diode up to 19.4 um from it and a memory input's up to 79 um, along the memory's crowded edge).
+# The diodes' gap from a memory is the macro halo (flow/floorplan.mk).
 ECO_ENV = ECO_DELAY_CELLS="sg13g2_dlygate4sd1_1 sg13g2_buf_2" ECO_TRIM_DRIVER=sg13g2_buf_4 \
   ECO_COARSE_STEP=0.3 ECO_FINE_SHARE=0.35 ECO_MEMORY_LEAD=0.1 ECO_EARLY_LEAD=0.15 ECO_LATE_LAG=0.15 \
   ECO_ACLK_TOLERANCE=0.05 ECO_CLOCK_ROUNDS=3 ECO_CLOCK_SLEW=0.18 \

@@ -348,9 +348,9 @@ proc read_captures {} {
 read_captures
 
 # diodes
-# Each end of a net that crosses the macro's edge or a memory's, as the layout stands, that has no diode on
-# its net within ANTENNA_DIODE_REACH um (ANTENNA_INPUT_REACH um of a memory input) gets one beside it; the
-# new diodes alone are legalized and their nets routed again.
+# Each end of a net that crosses the macro's edge or a memory's, as the layout stands, that has no diode of
+# its own on its net within ANTENNA_DIODE_REACH um (ANTENNA_INPUT_REACH um of a memory input) gets one
+# beside it; the new diodes alone are legalized and their nets routed again.
 proc mend_diodes {name} {
   global_route -start_incremental
   lassign [antenna_diode_mend $::block $::diode_master \
