@@ -4,7 +4,7 @@ DESIGN ?= arborg_qpe
 # GRADE=140 (the default) selects the 140 MHz macro, GRADE=160 the 160 MHz grade of the engine in the same
 # outline and pins against constraints written from the 140 MHz ones with the grade's periods
 # (scripts/grade_sdc.py), and GRADE=l2 the two-lane derivative. Each is laid out from the sources that
-# release 1.4 froze and release 1.5 keeps: the RTL and testbenches with the engine-ID patches (eco/), and
+# release 1.4 froze and later releases keep: the RTL and testbenches with the engine-ID patches (eco/), and
 # the grade's or derivative's own.
 GRADE ?= 140
 GRADE_CLK_NS := 6.25
@@ -81,13 +81,15 @@ ORFS_REPORTS = $(abspath $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base)
 STAMPS := $(BUILD)/stamps
 
 # release
-# This commit builds release 1.5: the 140 MHz macro, the 160 MHz grade and the two-lane derivative, laid
-# out with antenna diodes at the blocks' edges. Releases 1.0 to 1.4 build from their tags (v1.0 to v1.4).
-RELEASE ?= 1.5
-ifneq ($(RELEASE),1.5)
-$(error this commit builds release 1.5; release $(RELEASE) builds from its tag v$(RELEASE))
+# This commit builds release 1.6: the 140 MHz macro, the 160 MHz grade and the two-lane derivative, laid
+# out with antenna diodes at the blocks' edges, a diode of its own for every end after the repairs on the
+# routed wires, and a later clock for memory read captures short of setup. Releases 1.0 to 1.5 build from
+# their tags (v1.0 to v1.5).
+RELEASE ?= 1.6
+ifneq ($(RELEASE),1.6)
+$(error this commit builds release 1.6; release $(RELEASE) builds from its tag v$(RELEASE))
 endif
-PACKAGE_RELEASE := 1.5
+PACKAGE_RELEASE := 1.6
 QPE_FUNC_SDC := constraints/arborg_qpe.func.sdc
 PAIR_FUNC_SDC := constraints/arborg_pair.func.sdc
 ifeq ($(GRADE),l2)
@@ -167,7 +169,7 @@ ci:
 	bash scripts/ci.sh
 
 # every product to GDS, the sign-off command and the project's own checks: the three products of release
-# 1.5, or the one that GRADE names
+# 1.6, or the one that GRADE names
 signoff:
 	$(if $(filter command line,$(origin GRADE)),PRODUCTS=$(GRADE)) bash scripts/signoff.sh
 

@@ -6,12 +6,12 @@ cd "$(dirname "$0")/.."
 logs=build/signoff-run
 mkdir -p "$logs"
 
-# Release 1.5 is the 140 MHz macro, the 160 MHz grade and the two-lane derivative, PRODUCTS="140 160 l2".
+# Release 1.6 is the 140 MHz macro, the 160 MHz grade and the two-lane derivative, PRODUCTS="140 160 l2".
 # Each product runs its own sequence of steps, and the products run side by side. Earlier releases build
 # from their tags.
-export RELEASE=${RELEASE:-1.5}
-if [ "$RELEASE" != 1.5 ]; then
-  echo "this commit builds release 1.5; release $RELEASE builds from its tag v$RELEASE"
+export RELEASE=${RELEASE:-1.6}
+if [ "$RELEASE" != 1.6 ]; then
+  echo "this commit builds release 1.6; release $RELEASE builds from its tag v$RELEASE"
   exit 1
 fi
 products=${PRODUCTS:-140 160 l2}
@@ -90,7 +90,7 @@ run_product() {
       pair_config=signoff/arborg_pair_160.toml
       ;;
     *)
-      echo "no product $grade in release 1.5"
+      echo "no product $grade in release 1.6"
       return 1
       ;;
   esac
