@@ -129,6 +129,25 @@ source $::env(ANTENNA_DIODE_PROCS)
 source $::env(ANTENNA_DIODE_MEND)
 set ::diode_master [antenna_diode_master $::env(ANTENNA_DIODE_CELL)]
 
+# the one gate on an input port's net, diodes aside, and the net that it drives
+proc port_gate {port} {
+  set gates {}
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  if {[llength $gates] != 1} {
+    error "eco: $port drives [llength $gates] gates, not one"
+  }
+  foreach iterm [[lindex $gates 0] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [list [lindex $gates 0] [$iterm getNet]]
+    }
+  }
+  error "eco: the gate on $port drives no net"
+}
+
 set ::edited {}
 extract
 note "routed database: [clock_figures]"
@@ -206,16 +225,25 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
   }
 
   # aclk root chain
+  # A new cell goes behind the chain's first cell, not on the port's net, whose diodes and their wires,
+  # joined to the pin on its own metal, stay as they were routed.
   set gap [expr {$clk_mean - [mean_arrival aclk]}]
   if {$gap > $::env(ECO_ACLK_TOLERANCE)} {
     set type [expr {$gap > $::env(ECO_COARSE_STEP) ? $coarse_cell : $fine_cell}]
-    set buffer [insert_buffer -buffer_cell $type -net $::env(CLOCK_BALANCE_PORT) -buffer_name aclk_delay \
-      -net_name aclk_delay]
+    # the chain's cells and nets are held from repair; the first cell and its net are let go for the edit
+    lassign [port_gate $::env(CLOCK_BALANCE_PORT)] driver net
+    set held [list [$driver isDoNotTouch] [$net isDoNotTouch]]
+    $driver setDoNotTouch 0
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $type -net [$net getName] -buffer_name aclk_delay -net_name aclk_delay]
+    $driver setDoNotTouch [lindex $held 0]
+    $net setDoNotTouch [lindex $held 1]
     set inst [$block findInst [get_full_name $buffer]]
     $inst setDoNotTouch 1
     lappend ::edited $inst
     incr changes
-    note [format "round %d: %s added at the aclk port, aclk %.3f ns before the clk mean" $round $type $gap]
+    note [format "round %d: %s added behind the aclk port's first cell, aclk %.3f ns before the clk mean" $round \
+      $type $gap]
   } elseif {$gap < -$::env(ECO_ACLK_TOLERANCE)} {
     # The chain's cell whose delay, swapped for the fine cell's, best takes up the gap is resized.
     set best {}
