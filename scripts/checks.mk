@@ -110,6 +110,19 @@ pair-antenna-diodes: $(PAIR_BUILD)/final.def
 	  || { grep "^MISS" $(PAIR_BUILD)/antenna_diodes/check.rpt | head -20; tail -2 $(PAIR_BUILD)/antenna_diodes/check.log; exit 1; }
 	tail -2 $(PAIR_BUILD)/antenna_diodes/check.log
 
+# Both decks on the macro's stream with a 1 mm chip wire, 0.2 um wide, ending on every input pin from
+# outside, as a chip top's router may draw them (tests/antenna/chip_wires.py): a wire that a diode does not
+# reach on the pin's own metal fails the kit's deck made stricter. Run by hand, not by make signoff: about
+# 25 minutes.
+CHIP_WIRES_WORK := $(QPE_BUILD)/antenna_chip_wires
+.PHONY: antenna-chip-wires
+antenna-chip-wires: final
+	rm -rf $(CHIP_WIRES_WORK) && mkdir -p $(CHIP_WIRES_WORK)
+	$(PYTHON_EXE) tests/antenna/chip_wires.py --gds $(QPE_BUILD)/final.gds --def $(QPE_BUILD)/final.def \
+	  --macro $(DESIGN) --top antenna_chip_wires --output $(CHIP_WIRES_WORK)/chip_wires.gds --all-inputs
+	$(PYTHON) scripts/antenna_strict.py --gds $(CHIP_WIRES_WORK)/chip_wires.gds --top antenna_chip_wires \
+	  --tech-lef $(TECH_LEF) --work $(CHIP_WIRES_WORK) --threads 4
+
 # the same decks on the pair's stream, with the engines' streams and their memories inside
 PAIR_ANTENNA_WORK := $(PAIR_BUILD)/antenna_strict
 .PHONY: pair-antenna-strict
