@@ -8,9 +8,9 @@ between them. The host drives the load chain into the west end of the row and
 reads the result chain from the same end. The macro is 1,270.08 um wide and
 1,905.12 um high, in the R0 orientation only.
 
-Figures in these notes come from the release run of 1.5 (run record Antenna
-diodes at the blocks' edges and release 1.5) unless a section names another
-run.
+Figures in these notes come from the release run of 1.6 (run record Diodes
+after the routed repair, read captures and release 1.6) unless a section
+names another run.
 
 Hand-off package
 ----------------
@@ -207,11 +207,23 @@ a diode (sg13g2_antennanp) stands beside every input pin and beside each gate
 that an input drives, so a chip wire that ends on an input pin is protected
 from the pin's layer up (Metal2 on the north and south edges, Metal3 on the
 west and east), and the chain nets between abutted copies are protected the
-same way. An output pin is driven by a buffer inside the macro whose wire to
+same way. Two pins are protected only from Metal3 up, since their diodes
+join them through Metal3 while the pin reaches its input buffer's gate on
+Metal2: s_axi_araddr[10] on the 160 MHz grade and s_axi_arvalid on the
+two-lane derivative, both on the north edge. A chip wire that reaches either
+pin on Metal2 needs a diode of the chip's own beside the pin, joined on
+Metal2 (make antenna-chip-wires, a 1 mm Metal2 wire on each input pin, finds
+these two and no other). An output pin is driven by a buffer inside the macro whose wire to
 the pin may climb above the pin's layer, so the chip protects a wire from an
 output pin at its own end: a diode beside each gate that a macro output
 drives, as the pair's layout does. Inside the macro every memory input that
-logic drives, and every gate behind a memory output, has a diode too.
+logic drives, and every gate behind a memory output, has a diode too. The
+diodes go in before the first global route, and after each timing repair on
+the routed wires any end that a new buffer left without its diode gets one;
+``make antenna-diodes`` (and ``make pair-antenna-diodes`` for the pair) checks
+the final layout for a diode on the net within 20 um of every input pin and
+each gate on its net, and within 80 um of every memory input and each gate
+behind a memory output, whose diodes crowd along the memory's edge.
 
 Clocks
 ------
@@ -277,7 +289,7 @@ those crossings (425 points on each net).
 
 The macro's static IR-drop share is 2% of the supply, with 1% left for the
 chip's grid down to the TopMetal1 pins. At the crossings the drop is 0.081%
-on VDD and 0.079% on VSS at 44.05 mW, sign-off's power on the workload run
+on VDD and 0.079% on VSS at 44.06 mW, sign-off's power on the workload run
 at the typical corner. Idle, with every clock gate closed, the standard cells
 take 4.22 mW against 32.46 mW at full load (13.01%, ``make power-ratio``),
 and the memories add 2.07 mW at full load by the same run.
@@ -303,18 +315,22 @@ From release 1.1, firmware reads the strap in CONFIG[9:8] on each macro's
 own AXI4-Lite slave, which shows a wrong strap or two slaves swapped in the
 fabric before a problem is sent. Release 1.0 reads 0 there.
 
-Release 1.5 against release 1.4
+Release 1.6 against release 1.5
 -------------------------------
 
-Release 1.5 lays each product out again with antenna diodes at the blocks'
-edges (section Antennas), so every file of each package is new: the stream,
-the abstract's obstructions, the Liberty views, the netlists, which list the
-diodes, the SPEF and the manifest, which names release 1.5. What a chip top
+Release 1.6 lays each product out again with a changed ECO stage: a diode of
+its own beside every edge net end that the stage's buffers had left without
+one (section Antennas), and on the 160 MHz grade 31 clock buffers before
+registers that take memory read data, so that its slow view gives clk a
+minimum period of 6.223 ns, within its 6.25 ns clock, where release 1.5's
+gave 6.2516 ns. Every file of each package is new: the stream, the
+abstract's obstructions, the Liberty views, the netlists, which list the
+diodes, the SPEF and the manifest, which names release 1.6. What a chip top
 depends on stays: the cell name, ports, outline, pin order, offsets and
-layers of each product equal release 1.4's (scripts/compare_pins.py on the
-final DEFs against release 1.4's, rebuilt from v1.4), and the supply straps,
-row grid and edge rules above are those of the same scripts. The constraints
-and the function are unchanged.
+layers of each product equal release 1.5's and so release 1.4's
+(scripts/compare_pins.py on the final DEFs against the 1.5 release run's),
+and the supply straps, row grid and edge rules above are those of the same
+scripts. The constraints and the function are unchanged.
 
 The 160 MHz grade
 -----------------
@@ -341,14 +357,14 @@ the sections above hold for both. What the chip top changes between them:
      - build/handoff/arborg_qpe/arborg_qpe_{slow,typ,fast}.lib
      - build/handoff/arborg_qpe_160/arborg_qpe_{slow,typ,fast}.lib
    * - Full-load power (sign-off, workload run, typical corner)
-     - 44.05 mW
-     - 49.82 mW
+     - 44.06 mW
+     - 49.85 mW
    * - Idle standard-cell power (make power-ratio)
-     - 4.22 mW, 13.01% of 32.46 mW
-     - 4.70 mW, 12.87% of 36.55 mW
+     - 4.22 mW, 13.01% of 32.47 mW
+     - 4.70 mW, 12.86% of 36.58 mW
    * - Clock insertion delay, skew, aclk after clk (make clock-report)
      - 2.241 ns, 0.262 ns, -0.031 ns
-     - 2.351 ns, 0.297 ns, +0.046 ns
+     - 2.376 ns, 0.322 ns, +0.033 ns
    * - Port budgets
      - chains 2.5 ns, AXI4-Lite and irq 7.1 ns
      - the same absolute budgets
@@ -365,8 +381,8 @@ times the load and result chains of a pair with one engine of each grade, in
 both orders, by the two packages' Liberty views at the 140 MHz row clock,
 every mode and corner: every check passes. With the 140 MHz
 engine to the west and the 160 MHz engine to the east, the worst setup slack
-on the chains is +2.595 ns and the worst hold slack +0.780 ns; in the other
-order +1.496 ns and +0.841 ns. So the two grades may abut
+on the chains is +2.597 ns and the worst hold slack +0.786 ns; in the other
+order +1.496 ns and +0.838 ns. So the two grades may abut
 in one row, which then runs at 140 MHz; the pins, straps and edge distances
 are the same, so the seam is the one that the pairs of each grade check.
 
@@ -406,17 +422,17 @@ derivatives or four one-lane macros, not a mix.
      - build/handoff/arborg_qpe/arborg_qpe_{slow,typ,fast}.lib
      - build/handoff/arborg_qpe_l2/arborg_qpe_{slow,typ,fast}.lib
    * - Full-load power (sign-off, workload run, typical corner)
-     - 44.05 mW
+     - 44.06 mW
      - 58.26 mW
    * - Idle standard-cell power (make power-ratio)
-     - 4.22 mW, 13.01% of 32.46 mW
-     - 4.20 mW, 9.54% of 44.04 mW
+     - 4.22 mW, 13.01% of 32.47 mW
+     - 4.20 mW, 9.53% of 44.04 mW
    * - Full-size iteration, one trial
      - 34,538 cycles, 4.05 iterations per 1 ms
      - 22,525 cycles, 6.22 iterations per 1 ms
    * - Clock insertion delay, skew, aclk after clk (make clock-report)
      - 2.241 ns, 0.262 ns, -0.031 ns
-     - 2.223 ns, 0.358 ns, +0.024 ns
+     - 2.222 ns, 0.358 ns, +0.019 ns
    * - Spare cells
      - none
      - 630 gates and flops and 210 ties in 70 clusters (arborg_qpe.spares.txt)

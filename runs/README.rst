@@ -411,6 +411,35 @@ timer unless a record says otherwise.
      -
      - 0 at both levels of every product
      - 722,405 (140 MHz)
+   * - 31-diodes-after-repair, runs 1 to 3 (ECO stage on release 1.5's routed databases)
+     - uncommitted flow
+     - ECO stage of the 160 MHz grade
+     - +0.009, +0.013, +0.017 (160 MHz), flow
+     - 0
+     - +0.073, +0.079, +0.079 (160 MHz), flow
+     -
+     -
+     -
+   * - 31-diodes-after-repair, run 4 (a diode of its own at each end)
+     - 8b134e2, development tree
+     - make signoff: 67 of 67 steps; SIGNOFF PASS of the three macros, SIGNOFF OPEN of the three pairs on
+       their 'tool:' rows alone
+     - +0.322 (140 MHz), +0.035 (160 MHz), +0.078 (two-lane), sign-off
+     - 0
+     - +0.132 (140 MHz), +0.051 (160 MHz), +0.151 (two-lane), sign-off
+     -
+     - 0
+     - 725,696 (140 MHz)
+   * - 31-diodes-after-repair, release run of 1.6
+     - 0dee55f (v1.6), clean checkout
+     - make signoff: three products, 67 of 67 steps in 106 min 12 s; SIGNOFF PASS of the three macros,
+       SIGNOFF OPEN of the three pairs on their 'tool:' rows alone
+     - +0.322 (140 MHz), +0.035 (160 MHz), +0.085 (two-lane), sign-off
+     - 0
+     - +0.132 (140 MHz), +0.053 (160 MHz), +0.145 (two-lane), sign-off
+     -
+     - 0 at both levels of every product
+     - 725,686 (140 MHz)
 Clock figures by layout
 -----------------------
 
@@ -493,6 +522,10 @@ far the clock trees moved between layouts.
      - 2.241, 2.351, 2.223
      - 0.262, 0.297, 0.358
      - -0.031, +0.046, +0.024
+   * - 31-diodes-after-repair, 140 MHz, 160 MHz and two-lane layouts of release 1.6
+     - 2.241, 2.376, 2.222
+     - 0.262, 0.322, 0.358
+     - -0.031, +0.033, +0.019
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of each configuration, written by
 ``signoff run CONFIGURATION --record`` (``SIGNOFF_RECORD=1 make signoff``), and sign-off's record check
