@@ -59,7 +59,7 @@ outside (tests/antenna/chip_wires.py), and runs both antenna decks on it. On
 release 1.5's 140 MHz stream, with wires on aclk, clk and load_in_data[3],
 the cumulative deck finds 10 markers, all at aclk_delay16741's gate
 (444.91, 4.92 and 6.55 um, ratio 946.9, from Metal3 up), and the stricter
-kit deck none, as reported. On release 1.5's derivative, with a wire on each
+kit deck none. On release 1.5's derivative, with a wire on each
 of its 201 input pins, the stricter kit deck finds 24 markers: 12 at
 aclk_delay22686's gate (569.71, 1.01 and 2.63 um, Ant.b_Metal2 and up, ratio
 940.5) and 12 at input6909's, behind the north pin s_axi_arvalid
